@@ -2,7 +2,7 @@
 import random
 import sys
 
-RUN_DEPTH = 28
+RUN_DEPTH = 24
 MAP_CODES = 2048
 TAIL_SLOTS = 512
 

@@ -2,7 +2,7 @@
 module merge_core
   import merge_join_pkg::*;
 #(
-  parameter int RUN_DEPTH = 28
+  parameter int RUN_DEPTH = 24
 ) (
   input  logic                       clk,
   input  logic                       rst,
@@ -67,6 +67,7 @@ module merge_core
   logic [5:0]               write_pointer;
   logic [5:0]               occupancy;       // ring entries written and not yet freed
 
+  logic                     carry_valid;     // a carry record waits for the match register
   logic                     stalled;         // one idle cycle with both views full
   logic                     views_full;
   logic                     merge_idle;
@@ -248,7 +249,6 @@ module merge_core
   logic [3:0][2:0] lane_pairs;
   logic [3:0][2:0] pairs_before;     // pairs of the right lanes ahead, at most four when it matters
   logic [3:0]      fits;
-  logic [3:0]      partners_fit;
 
   always_comb begin
     logic [4:0] sum;
@@ -265,12 +265,6 @@ module merge_core
       pairs_before[j] = sum[2:0];
       sum = sum + {2'b00, lane_pairs[j]};
       fits[j] = sum <= 5'd4;
-    end
-    for (int i = 0; i < 4; i++) begin
-      partners_fit[i] = 1'b1;
-      for (int j = 0; j < 4; j++) begin
-        partners_fit[i] = partners_fit[i] && !(eq_lr[i][j] && r_visible[j] && !fits[j]);
-      end
     end
   end
 
@@ -414,6 +408,26 @@ module merge_core
     single_done = collect_done && collect_fits && (|single_lane) && can_emit;
   end
 
+  // FIRST OF SEVERAL RIGHT TUPLES
+  logic [3:0]          first_lane;
+  logic [3:0]          first_consume;
+  logic                first_done;
+  logic [ROW_BITS-1:0] first_row;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      first_lane[j] = (j == 0 || r_run_below_prefix[j == 0 ? 0 : j - 1]) && r_run_equal[j] && r_run_equal[j+1];
+    end
+    for (int j = 0; j < 4; j++) begin
+      first_consume[j] = |(first_lane >> j);
+    end
+    first_row = '0;
+    for (int j = 0; j < 4; j++) begin
+      first_row = first_row | (right_lanes[j].row & {ROW_BITS{first_lane[j]}});
+    end
+    first_done = collect_done && collect_fits && (|first_lane) && can_emit;
+  end
+
   // CONSUMABLE LANES
   logic       left_window;
   logic       right_window;
@@ -430,14 +444,15 @@ module merge_core
   always_comb begin
     left_window = (merge_active && !prefix_busy && can_emit) || single_done;
     right_window = (merge_active && !prefix_busy && can_emit) || (mode == MODE_COLLECT && can_emit);
-    start_lane0 = merge_active && write_room && ((!prefix_busy && !(r0_unmapped && l0_in_tail))
-                  || (prefix_result_valid && r0_unmapped && !prefix_tie && !prefix_right_less));
-    // A run seen only in lanes 2 to 4 waits until it reaches lane 0 or 1. A short key then stays in the
-    // window, where its right tuples pair four a cycle, instead of taking the run path at one right tuple a
-    // cycle. Straight after a run with one right tuple it waits only when two right tuples of its key are in
-    // view, since runs of one right tuple lose nothing on the run path and 5 x 1 keys need the early start.
+    // A carry record that has not left yet holds off a start, so that no run record can meet it.
+    start_lane0 = merge_active && write_room && !(carry_valid && !can_emit)
+                  && ((!prefix_busy && !(r0_unmapped && l0_in_tail))
+                      || (prefix_result_valid && r0_unmapped && !prefix_tie && !prefix_right_less));
+    // A run seen only in lanes 3 and 4 waits until it reaches lane 2 or lower, so that a key of two left
+    // tuples stays in the window. Straight after a run with one right tuple a start at lane 2 or 3 waits only
+    // when two right tuples of its key are in view, since 5 x 1 keys need the early start.
     start_later = merge_active && write_room && !prefix_busy && !prefix_result_valid && can_emit
-                  && suffix_start <= 3'd1;
+                  && suffix_start <= 3'd2;
     start_next = single_done && write_room && suffix_start == collect_added
                  && (suffix_start <= 3'd1 || !lookahead_rights);
     if (mode == MODE_COLLECT) begin
@@ -448,8 +463,6 @@ module merge_core
       start_allowed = start_later;
     end
     for (int i = 0; i < 4; i++) begin
-      l_take[i] = left_window && left_valid[i]
-                  && ((l_complete[i] && l_under_rb[i] && partners_fit[i]) || l_below_passed[i]);
       // While a run is collected, the window takes only right lanes below its key, which have no pair. Once
       // the run has been paired with its one right tuple, the lanes after that tuple are free again.
       r_take[i] = right_window && r_visible[i] && r_under_lb[i] && fits[i]
@@ -457,34 +470,93 @@ module merge_core
     end
   end
 
+  logic [3:0] cons_r_window;
+
   always_comb begin
-    logic chain_l;
     logic chain_r;
-    chain_l = 1'b1;
     chain_r = 1'b1;
     for (int i = 0; i < 4; i++) begin
-      chain_l = chain_l && (collect_l[i] || l_take[i] || (run_suffix[i] && start_allowed));
-      chain_r = chain_r && ((single_done && single_consume[i]) || r_take[i]);
-      cons_l[i] = chain_l;
-      cons_r[i] = chain_r;
+      chain_r = chain_r && ((single_done && single_consume[i]) || (first_done && first_consume[i]) || r_take[i]);
+      cons_r_window[i] = chain_r;
     end
+  end
+
+  // SPLIT SEND AND CARRIED REMAINDER
+  // A split lane that holds its key's last right tuple does not stay in view. The left lanes that it has not
+  // been paired with yet are written to the ring, and the next match record carries them as a run record for
+  // that right tuple, so the key's left tuples leave the window in this cycle.
+  logic [3:0] split_send;           // the split lane sends its first pairs
+  logic [3:0] r_key_last;
+  logic       carry_allowed;
+  logic [3:0] mask_block;           // the lane's left partners are one block of lanes
+  logic [3:0] carry_lane;
+  logic [3:0] carry_left;
+  logic       carry_any;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      split_send[j] = split_lane[j] && merge_active && !prefix_busy && can_emit && r_under_lb[j]
+                      && (j == 0 || cons_r_window[j == 0 ? 0 : j - 1]);
+    end
+    for (int j = 0; j < 3; j++) begin
+      r_key_last[j] = (r_visible[j+1] && rk[j+1] != rk[j]) || right_end[j+1];
+    end
+    r_key_last[3] = (r_visible[4] && rk[4] != rk[3]) || right_end[4];
+    // Ring entries of one cycle are one block, so partners split by a foreign lane (a left stream out of
+    // order) are never carried.
+    for (int j = 0; j < 4; j++) begin
+      mask_block[j] = !((pair_mask[j][0] && !pair_mask[j][1] && (pair_mask[j][2] || pair_mask[j][3]))
+                        || ((pair_mask[j][0] || pair_mask[j][1]) && !pair_mask[j][2] && pair_mask[j][3]));
+    end
+    carry_allowed = write_room && suffix_start >= 3'd3;
+    carry_lane = split_send & r_key_last & mask_block & {4{carry_allowed}};
+    carry_any = |carry_lane;
+    carry_left = '0;
+    for (int j = 0; j < 4; j++) begin
+      carry_left = carry_left | (pair_mask[j] & ~split_pick & {4{carry_lane[j]}});
+    end
+  end
+
+  // A left lane waits for its partners that overrun the budget, unless the split carries them.
+  logic [3:0] partners_fit;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      partners_fit[i] = 1'b1;
+      for (int j = 0; j < 4; j++) begin
+        partners_fit[i] = partners_fit[i] && !(eq_lr[i][j] && r_visible[j] && !fits[j] && !carry_lane[j]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      l_take[i] = left_window && left_valid[i]
+                  && ((l_complete[i] && l_under_rb[i] && partners_fit[i]) || l_below_passed[i]);
+    end
+  end
+
+  always_comb begin
+    logic chain_l;
+    chain_l = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      chain_l = chain_l && (collect_l[i] || l_take[i] || (run_suffix[i] && start_allowed));
+      cons_l[i] = chain_l;
+    end
+    cons_r = cons_r_window | carry_lane;
     run_start = start_allowed && run_suffix[3] && cons_l[3];
   end
 
   // WINDOW PAIRS
   logic [15:0] window_pairs;
-  logic [3:0]  split_send;           // the split lane sends its first pairs
   logic        split_any;
 
   always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      split_send[j] = split_lane[j] && merge_active && !prefix_busy && can_emit && r_under_lb[j]
-                      && (j == 0 || cons_r[j == 0 ? 0 : j - 1]);
-    end
-    split_any = |(split_send & {4{|split_pick}});
+    split_any = |(split_send & ~carry_lane & {4{|split_pick}});
     for (int j = 0; j < 4; j++) begin
       for (int i = 0; i < 4; i++) begin
-        window_pairs[4*j+i] = (cons_r[j] && pair_mask[j][i] && mode != MODE_RUN) || (split_send[j] && split_pick[i]);
+        window_pairs[4*j+i] = (cons_r[j] && !carry_lane[j] && pair_mask[j][i] && mode != MODE_RUN)
+                              || (split_send[j] && split_pick[i]);
       end
     end
   end
@@ -594,6 +666,10 @@ module merge_core
         run_record_free = 1'b1;
         run_record_length = collect_length[4:0];
         run_record_row = single_row;
+      end else if (first_done) begin
+        run_record_pairs = 1'b1;
+        run_record_length = collect_length[4:0];
+        run_record_row = first_row;
       end
     end else begin
       if (overflow_report) begin
@@ -676,7 +752,7 @@ module merge_core
       early_r = early_r | run_tail_r;
     end
 
-    if (mode == MODE_MERGE && !end_sent && left_end[0] && right_end[0] && !prefix_busy && can_emit
+    if (mode == MODE_MERGE && !end_sent && left_end[0] && right_end[0] && !prefix_busy && can_emit && !carry_valid
         && !config_record_pending) begin
       end_join = 1'b1;
     end
@@ -779,11 +855,66 @@ module merge_core
   // entry. Lanes of one cycle are always one block, so one base serves them.
   logic [2:0] write_count;
   logic [5:0] write_base;
+  logic [2:0] carry_first;
+  logic [2:0] carry_count;
 
   always_comb begin
-    run_write = collect_write | (run_suffix & {4{run_start}}) | run_end_write;
+    carry_first = 3'd0;
+    for (int i = 3; i >= 0; i--) begin
+      if (carry_left[i]) begin
+        carry_first = 3'(i);
+      end
+    end
+    carry_count = {2'b00, carry_left[0]} + {2'b00, carry_left[1]} + {2'b00, carry_left[2]} + {2'b00, carry_left[3]};
+  end
+
+  // CARRY RECORD
+  logic [5:0]           carry_base;
+  logic [2:0]           carry_length;
+  logic [ROW_BITS-1:0]  carry_row;
+  logic [CODE_BITS-1:0] carry_code;
+  logic [ROW_BITS-1:0]  carry_row_next;
+
+  always_comb begin
+    carry_row_next = '0;
+    for (int j = 0; j < 4; j++) begin
+      carry_row_next = carry_row_next | (right_lanes[j].row & {ROW_BITS{carry_lane[j]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      carry_valid <= 1'b0;
+    end else if (can_emit) begin
+      carry_valid <= carry_any;
+    end
+  end
+
+  logic carry_clock;
+
+  clock_gate u_carry_gate (
+    .clk       (clk),
+    .enable    (carry_any),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .gated_clk (carry_clock)
+  );
+
+  always_ff @(posedge carry_clock) begin
+    carry_base <= write_pointer;
+    carry_length <= carry_count;
+    carry_row <= carry_row_next;
+    carry_code <= lk[carry_first][KEY_BITS-1:1];
+  end
+
+  always_comb begin
+    run_write = collect_write | (run_suffix & {4{run_start}}) | run_end_write | (carry_left & {4{carry_any}});
     write_count = {2'b00, run_write[0]} + {2'b00, run_write[1]} + {2'b00, run_write[2]} + {2'b00, run_write[3]};
-    if (mode == MODE_MERGE && write_pointer < 6'(suffix_start)) begin
+    if (carry_any && write_pointer < 6'(carry_first)) begin
+      write_base = write_pointer + 6'(RUN_ENTRIES) - 6'(carry_first);
+    end else if (carry_any) begin
+      write_base = write_pointer - 6'(carry_first);
+    end else if (mode == MODE_MERGE && write_pointer < 6'(suffix_start)) begin
       write_base = write_pointer + 6'(RUN_ENTRIES) - 6'(suffix_start);
     end else if (mode == MODE_MERGE) begin
       write_base = write_pointer - 6'(suffix_start);
@@ -921,19 +1052,19 @@ module merge_core
       match_valid <= 1'b0;
       match_last <= 1'b0;
     end else begin
-      match_valid <= (|window_pairs) || run_record_pairs || run_record_free || end_join;
+      match_valid <= (|window_pairs) || run_record_pairs || run_record_free || end_join || carry_valid;
       match_last <= end_join;
     end
   end
 
   always_ff @(posedge match_clock) begin
     match_pairs <= window_pairs;
-    match_run_pairs <= run_record_pairs;
-    match_run_free <= run_record_free;
-    match_run_base <= run_base;
-    match_run_length <= run_record_length;
-    match_run_right_row <= run_record_row;
-    match_run_code <= run_key[KEY_BITS-1:1];
+    match_run_pairs <= run_record_pairs || carry_valid;
+    match_run_free <= run_record_free || carry_valid;
+    match_run_base <= carry_valid ? carry_base : run_base;
+    match_run_length <= carry_valid ? 5'(carry_length) : run_record_length;
+    match_run_right_row <= carry_valid ? carry_row : run_record_row;
+    match_run_code <= carry_valid ? carry_code : run_key[KEY_BITS-1:1];
     for (int k = 0; k < 4; k++) begin
       match_left_row[k] <= left_lanes[k].row;
       match_left_code[k] <= left_lanes[k].code;

@@ -2,7 +2,7 @@
 module merge_join
   import merge_join_pkg::*;
 #(
-  parameter int RUN_DEPTH = 28
+  parameter int RUN_DEPTH = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,

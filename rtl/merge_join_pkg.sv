@@ -81,7 +81,7 @@ package merge_join_pkg;
   } pair_t;
 
   // RUN BUFFER RING
-  localparam int RUN_ENTRIES = 48;
+  localparam int RUN_ENTRIES = 44;
 
   // Entry step entries after index, for an index below RUN_ENTRIES and a step of at most RUN_ENTRIES
   function automatic logic [5:0] ring_add(input logic [5:0] index, input logic [5:0] step);

@@ -1,4 +1,4 @@
-// Ranks the window pairs of a match record into the lowest lanes and passes its run record along.
+// Ranks the window pairs of a match record into the lowest lanes and queues ranked records for the packer.
 module pair_emitter
   import merge_join_pkg::*;
 (
@@ -30,8 +30,6 @@ module pair_emitter
   output logic [CODE_BITS-1:0]        pair_run_code,
   input  logic                        pair_ready
 );
-
-  assign match_ready = !pair_valid || pair_ready;
 
   // PAIR RANK
   // Bit 4j+i of the matrix pairs left lane i with right lane j, so bit order is right-tuple order, then run order.
@@ -134,12 +132,100 @@ module pair_emitter
     end
   end
 
+  // RANKED RECORD
+  typedef struct packed {
+    logic                 last;
+    logic [2:0]           count;
+    pair_t [3:0]          pairs;
+    logic                 run_pairs;
+    logic                 run_free;
+    logic [5:0]           run_base;
+    logic [4:0]           run_length;
+    logic [ROW_BITS-1:0]  run_right_row;
+    logic [CODE_BITS-1:0] run_code;
+  } record_t;
+
+  record_t ranked;
+
+  assign ranked = '{
+    last:          match_last,
+    count:         next_count,
+    pairs:         next_pairs,
+    run_pairs:     match_run_pairs,
+    run_free:      match_run_free,
+    run_base:      match_run_base,
+    run_length:    match_run_length,
+    run_right_row: match_run_right_row,
+    run_code:      match_run_code
+  };
+
+  // RECORD QUEUE
+  // Records that the pair select register cannot take wait here in order. The match register sees room from
+  // the registered count alone, so out_tready does not reach the merge decision.
+  localparam int QUEUE_DEPTH = 6;
+
+  logic                   arrive;
+  logic                   select_free;
+  logic                   queue_push;
+  logic                   queue_pop;
+  logic [2:0]             queue_count;
+  logic [2:0]             queue_head;
+  logic [2:0]             queue_tail;
+  record_t [QUEUE_DEPTH-1:0] queue_entries;
+
+  assign match_ready = queue_count != 3'(QUEUE_DEPTH);
+  assign arrive = match_valid && match_ready;
+  assign select_free = !pair_valid || pair_ready;
+  assign queue_pop = select_free && queue_count != 3'd0;
+  assign queue_push = arrive && !(select_free && queue_count == 3'd0);
+
+  function automatic logic [2:0] queue_next(input logic [2:0] index);
+    return index == 3'(QUEUE_DEPTH - 1) ? 3'd0 : index + 3'd1;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_count <= '0;
+      queue_head <= '0;
+      queue_tail <= '0;
+    end else begin
+      queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
+      if (queue_pop) begin
+        queue_head <= queue_next(queue_head);
+      end
+      if (queue_push) begin
+        queue_tail <= queue_next(queue_tail);
+      end
+    end
+  end
+
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
+    logic entry_clock;
+
+    clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (queue_push && queue_tail == 3'(e)),
+      .rst       (rst),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      queue_entries[e] <= ranked;
+    end
+  end
+
   // PAIR SELECT REGISTER
+  logic    select_load;
+  record_t select;
+
+  assign select_load = select_free && (queue_count != 3'd0 || arrive);
+
   logic pair_clock;
 
   clock_gate u_pair_gate (
     .clk       (clk),
-    .enable    (match_ready && match_valid),
+    .enable    (select_load),
     .rst       (rst),
     .scan_en   (scan_en),
     .gated_clk (pair_clock)
@@ -148,21 +234,27 @@ module pair_emitter
   always_ff @(posedge clk) begin
     if (rst) begin
       pair_valid <= 1'b0;
-    end else if (match_ready) begin
-      pair_valid <= match_valid;
+    end else if (select_free) begin
+      pair_valid <= queue_count != 3'd0 || arrive;
     end
   end
 
   always_ff @(posedge pair_clock) begin
-    pair_last <= match_last;
-    pair_count <= next_count;
-    pair_data <= next_pairs;
-    pair_run_pairs <= match_run_pairs;
-    pair_run_free <= match_run_free;
-    pair_run_base <= match_run_base;
-    pair_run_length <= match_run_length;
-    pair_run_right_row <= match_run_right_row;
-    pair_run_code <= match_run_code;
+    if (queue_count != 3'd0) begin
+      select <= queue_entries[queue_head];
+    end else begin
+      select <= ranked;
+    end
   end
+
+  assign pair_last = select.last;
+  assign pair_count = select.count;
+  assign pair_data = select.pairs;
+  assign pair_run_pairs = select.run_pairs;
+  assign pair_run_free = select.run_free;
+  assign pair_run_base = select.run_base;
+  assign pair_run_length = select.run_length;
+  assign pair_run_right_row = select.run_right_row;
+  assign pair_run_code = select.run_code;
 
 endmodule
