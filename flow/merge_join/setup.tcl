@@ -109,8 +109,8 @@ set place_density 0.60
 
 # SCAN
 set scan_chains 16
-# 14,521 scan flops at 28 run entries and a 48-entry ring need 908 a chain.
-set scan_chain_limit 920
+# 18,022 scan flops with the record queue, 24 run entries and a 44-entry ring need 1,127 a chain.
+set scan_chain_limit 1140
 set scan_clock clk
 # First stage of the clk-side synchronizers; a chain must never end on one.
 set sync_first_stage_pattern {*stage_first*}
