@@ -6,8 +6,12 @@ the run that covers it. Rows R1 to R11 come from the review of the first plan, a
 reading of the revised plan. Rows T1 to T8 come from the review of the cross-key packing, which changed the
 merge stage, the run buffer and the pair path, and was read against the requirements and the specification
 before its RTL was written. Rows U1 to U4 come from the review of the split right tuple and the run start
-rule, which was read against the requirements, the specification and the RTL once both were written. Runs named ``+test=...`` are testbench runs. The others are layout and sign-off
-runs.
+rule, which was read against the requirements, the specification and the RTL once both were written. Rows V1
+to V5 come from the review of the fourth latency attempt (run depth from the budget, the record queue, the
+carried remainder, the first record at the end of collection and run starts at lane 2), which was read against
+the requirements and the specification before the RTL was written into the repository. Its rules had been
+measured on a scratch copy first (the run record "Wide-key latency: four attempts"). Runs named ``+test=...``
+are testbench runs. The others are layout and sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -253,6 +257,65 @@ runs.
        the bench. The mixed join of the latency run now has no late pair and 12 cycles at most, and the 28 x 1
        join stays at 12.
      - ``+test=latency``
+   * - _`V1`
+     - The budget that set ``RUN_DEPTH`` at 24 assumed the view at most one tuple behind the input. After a key
+       of two left tuples waits at lanes 3 and 4 the view is two tuples behind with no stall, the run is seen to
+       end only when the next key reaches the lookahead, and a run of 24 from lane 3 leaves its first pair 12
+       cycles after the slot, not 11. The cycle that the text gave to the record queue does not exist.
+     - serious
+     - The budget now counts the record three cycles after the run's last tuple in every alignment: up to 21
+       tuples leave at 11, 22 to 25 at 12, 26 to 28 can leave at 13. The depth stays 24, the largest that
+       keeps the bound with a ring of whole four-lane groups, and the specification says that nothing is in
+       hand in the worst alignment. The latency run gained eight probes, a run of ``RUN_DEPTH`` from each lane
+       behind such a key, alone and behind a 1 x ``RUN_DEPTH`` key: 12 cycles at 24 and 25, 14 and 16 at 26
+       and 28.
+     - ``+test=latency`` (the ``24x1 from lane N`` joins)
+   * - _`V2`
+     - Left lanes A A A A, lookahead B, right lanes A A B C: right lane 0 takes the whole budget, right lane 1
+       is split with no pair sent, and it is the last of its key, so it is carried with four partners. The text
+       said a carry record holds three at most and that a lane with four partners is always taken alone.
+     - moderate
+     - Text corrected: a split may send no pair, and a carry record holds up to four entries. The RTL's
+       counts already held four.
+     - ``+test=latency`` (``4x2``, 4.000 pairs a cycle, 8 cycles at most)
+   * - _`V3`
+     - Left 5 5 7 2 / 1 8 9 10 (out of order) against right 5 6 with ``tlast``: no window rule applies, and the
+       recovery rule asked for both views full, which the right view never is, so the join would hang,
+       against the interface's promise that it ends.
+     - moderate
+     - The recovery condition is each view full or holding its stream's end, which is what the RTL tests, and
+       the left head is dropped only when the right view holds no tuple. Text corrected.
+     - ``+test=random`` (directed join "left out of order, right stream ended", which closes)
+   * - _`V4`
+     - A carry record waits for the match register while a run could start at lane 1. Its record could then
+       meet the carry record, in either order, and free the ring past the carry's entries.
+     - moderate
+     - No run starts at any lane while a carry record waits, which is what the RTL does (a start at lane 1 or
+       2 needs room in the match register, and a start at lane 0 is held by the waiting carry). Text
+       corrected.
+     - ``+test=random`` (keys of 3 x 2, left-only keys and one-right runs with ``out_tready`` high 30% of
+       cycles: 51 cycles with a carry waiting beside a run at lane 1, all pairs compared with the model)
+   * - _`V5`
+     - Left 10 10 15 10, lookahead 20, right 10 10 20 30 (out of order): the carried partners are lanes 1 and
+       3, and a carry written as a block stores lane 2's row, which pairs a foreign row under code 10, against
+       the interface's new statement on out-of-order streams.
+     - moderate
+     - A carry is made only when the split lane's left partners are one block of lanes, which they always are
+       with the left stream in order. The RTL had this fault: the directed join failed the bench's source check
+       ("no left tuple of the join with its key") before the fix and passes after it.
+     - ``+test=random`` (directed join "carried split with a foreign left lane")
+
+The review of the fourth attempt also raised five minor points, all corrected in the text: a carry is made in
+MERGE only and never in a cycle that could start a run; the COLLECT next-run start still takes a key of two
+or three left tuples into the ring when fewer than two of its right tuples are in view; runs of 26 to 28 that
+share their last beat also reach 12; a RUN record that frees the run ends RUN in its own cycle; and a beat
+draws on two records at most, so small records in the queue can give partial beats. It found sound the ring
+of 24 + 16 + 4 entries (back-to-back runs, a 24, 5, 24 sequence, at most four ring writes a cycle, a run of 24
+and of 25), the queue's 3,654 bits and its registered room, pair order across a carry and a first record, the
+rates of 3 x 2 keys and of 1 x 24 alternating with 24 x 1, unmapped right heads, the end, drain and reset of a
+join during a carry, and the disorder behaviour of the other paths. It noted that the floorplan and scan
+estimates of the plan were stale and that the cell count was not corrected, which the specification now
+does.
 
 The review also found the following sound: the 33-bit key order for exact, absent and
 unmapped codes, the pair and exception widths, the macro area, the 56 ps between the port budgets, the IR

@@ -126,7 +126,9 @@ Other masks are a source error, and the unit's behaviour after one is undefined.
 
 Codes of each stream must be in the order of that stream's dictionary, which is ascending order of the code
 value on the left. On the right the order is that of the mapped keys below. The unit does not check the order.
-A stream out of order gives unspecified pairs but never stops the unit.
+A stream out of order never stops the unit, and the join still ends. Each pair that it gives joins a left
+tuple and a right tuple of that join whose keys are equal, and carries that left tuple's code. Which of those
+pairs appear, how often and in what order is not specified.
 
 A pair is 128 bits, and pair ``p`` of an output beat is ``out_tdata[128*p+127 : 128*p]``:
 
@@ -188,7 +190,7 @@ unit emits the ``m*n`` pairs in right-tuple order, and for each right tuple in l
 tuples with no equal right key and right tuples with no equal left key produce nothing. This order holds across
 the whole join, and the reference model produces the same sequence.
 
-A left run is the set of left tuples of one key. A run of at most ``RUN_DEPTH`` tuples (28 in this
+A left run is the set of left tuples of one key. A run of at most ``RUN_DEPTH`` tuples (24 in this
 implementation) is joined normally. A longer run produces no pairs. Its key is reported once (record
 ``RUN_OVERFLOW``, with the run's length) when the merge reaches the run, whether or not the right stream holds
 that key and also after the right stream has ended. Each right tuple of that key is then reported (record
@@ -367,7 +369,8 @@ stay high, both sources offer a beat in every cycle until their last beat, the `
 stream stays high from its entry to the pair's exit, and no beat of the join has a bank conflict or an
 unmapped or erroneous code. A tuple enters in the cycle in which its beat is accepted, and a pair leaves in
 the cycle in which its output beat is accepted. Keys of one left and many right tuples, and of many left
-tuples (up to 28) and one right tuple, leave at four pairs a cycle, packed across keys, under the same bound.
+tuples (up to ``RUN_DEPTH``) and one right tuple, and mixes of these with one-to-one keys, leave at four pairs a
+cycle (at least 3.9), packed across keys, under the same bound.
 
 Distinct right codes of one beat that share a bank take one extra cycle each, and equal codes share one read.
 An unmapped right tuple takes three cycles for each left value inside the tail window that it is compared with.

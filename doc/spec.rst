@@ -51,47 +51,56 @@ pair path reads the buffer and sends the run's pairs at four a cycle, packed wit
 around it. The merge stage does not wait for that, so the next run is collected while the last one is still
 being sent, and a run with one right tuple costs the merge stage no cycle of its own.
 
-The run buffer is a ring of 48 left row IDs. A run holds at most ``RUN_DEPTH`` entries, and the rest of the
+The run buffer is a ring of 44 left row IDs. A run holds at most ``RUN_DEPTH`` entries, and the rest of the
 ring takes the next run while the last one is read. A run's record is made in cycle ``D``, the packer reads its
-first four entries in ``D+2`` and frees them as it reads, and the merge stage sees the free pointer move in
-``D+3``. By then the next run can have taken four entries in each of ``D`` to ``D+2`` and needs four more, so
-back-to-back runs of 28 need 28 + 16 = 44 entries. We round up to 48, a whole number of four-lane groups with
-one cycle to spare for a packer that is still sending the run before. Entries of a run are freed in order as
-the packer reads the run's last record, and a run whose last record did not free them (a run with no right
-tuple, or one ended by a larger key, a larger unmapped value or the end of the right stream) sends one record
-that only frees them. A run longer than ``RUN_DEPTH`` gives no pairs and goes to the exception channel. Its
-entries are dropped when the run is complete, and no further entries are written once it has 28.
+first four entries in ``D+2`` at the earliest and frees them as it reads, and the merge stage sees the free
+pointer move in ``D+3``. By then the next run can have taken four entries in each of ``D`` to ``D+2`` and needs
+four more, so back-to-back runs of 24 need 24 + 16 = 40 entries. We add one four-lane group for a packer that
+is still sending the run before, which gives 44. Entries of a run are freed in order as the packer reads the
+run's last record, and a run whose last record did not free them (a run with no right tuple, or one ended by a
+larger key, a larger unmapped value or the end of the right stream) sends one record that only frees them. A
+run longer than ``RUN_DEPTH`` gives no pairs and goes to the exception channel. Its entries are dropped when
+the run is complete, and no further entries are written once it has ``RUN_DEPTH``. A record that waits in the
+record queue (below) holds its entries longer, so collection can pause for ring room. That costs rate, never a
+pair, and the latency run measures no loss from it.
 
-``RUN_DEPTH`` is 28, the top of the allowed 16 to 28. We read the requirements' run-buffer depth as the longest
-run that is joined, which is what sets the exception rule and the latency bound. The 20 entries beyond it are
-the room for the next run. The requirements' 47,000 cells is an estimate of the synthesized netlist. With the
-ring and the packer the netlist has 51,408 cells at 28 entries, 9% above the estimate, and a smaller depth
-would only send more runs to the exception channel, so the depth stays at the top. The trial-netlist record
-gives the counts.
+``RUN_DEPTH`` is 24, the planned depth, and it is set by the latency budget in section Pipeline and latency.
+Runs of up to 25 tuples leave their first pair within the bound in every alignment, and runs of 26 or more
+can leave it a cycle late. Of 22 to 25, which all reach the bound exactly in their worst alignment, we take
+24, because the ring rule (the depth plus 20) then gives a whole number of four-lane groups, 44, where 25 would
+need 48 entries for one more tuple. The latency run measures each alignment (``RUN_DEPTH`` x 1 runs starting in
+each lane, with the view two tuples behind, alone and behind a 1 x ``RUN_DEPTH`` key): it passed at 24 and 25
+and missed at 26 and 28 (14 and 16 cycles after the slot). With the record queue the netlist is above the
+requirements' estimate of 47,000 cells at any depth, so the count does not argue for the top of the range.
+The planned size is corrected accordingly: the block is about 59,000 cells at synthesis and 72,000 after
+layout (the closing route's record gives the figures).
 
-Three limits remain, and the latency run measures them.
+Four rules keep wide and mixed keys at four pairs a cycle. The run record "Wide-key latency: four attempts"
+gives each one's figures alone and together.
 
-- A run of more than eight tuples mixed with one-to-one keys stops the merge stage while the packer sends it,
-  since the pair path holds only the match register and the pair select register behind the packer. Such
-  mixes run below four pairs a cycle.
-- A run's pairs leave only once the run is complete, because a run longer than ``RUN_DEPTH`` gives no pairs.
-  A run of 28 takes seven cycles to collect, which leaves five of the twelve for the rest of the flight, so
-  any beat queued ahead of its record makes its first pairs late.
-- Keys of three left tuples and two or three right tuples, back to back, go at three pairs a cycle. A key's
-  left tuples stay in view until its last right tuple is taken, so the next key's left tuples reach the
-  window a cycle later. Such joins reach 13 cycles after the slot.
+- Record queue. Behind the pair select register a queue holds six ranked records, so the merge stage goes on
+  while the packer sends a long run. Without it a run of 24 with one right tuple stops the merge stage for
+  five cycles, and a mix of 1 x 1, 1 x n and n x 1 keys runs at 3.44 pairs a cycle. The queue takes only
+  records that the pair select register cannot, so it adds no cycle when the packer keeps up. It holds 6 x 609
+  bits (3,654 flip-flops).
+- Carried remainder. A split right tuple that is the last of its key (the right lane after it holds a larger
+  mapped key, or the right stream ends there) does not stay in view. The left lanes it has not yet been paired
+  with are written to the ring, and the next match record carries them as a run record for that right tuple,
+  ahead of its own window pairs, so the key's left tuples leave the window in the cycle of the split. Keys of
+  three left tuples and two or three right tuples then go at four pairs a cycle, not three. A carry needs four
+  free ring entries, is not made in a cycle that could start a run, and takes its partners from one block of
+  lanes.
+- First record at the end of collection. A complete run whose first right tuple is in view with a second one
+  behind it gets that tuple's record in the cycle that ends the collection, and the rest follow in RUN, one a
+  cycle. Before, that cycle made no record.
+- Runs start from lanes 0 to 2. A key that fills lanes 2 to 4 starts a run at once. Keys of 1 x 1, 1 x 1 and
+  5 x 2, repeated, then take three cycles a group, not five.
 
-A queue of window records behind the packer would keep the merge stage going while a run is sent, but it
-delays the run records behind it, so it trades the second limit for the first. The run record "Wide-key
-latency: three attempts" gives the figures.
-
-The run start rule has two costs of its own.
-
-- A long run reached at lane 2 or 3 starts a cycle later than it could, since the view cannot tell it from a
-  key of three tuples. Keys of 1 x 1, 1 x 1 and 5 x 2, repeated, run at 2.4 pairs a cycle against 3.0 with
-  starts at any lane.
-- A key of two or three left tuples straight after a run with one right tuple still takes the run path at one
-  right tuple a cycle when fewer than two of its right tuples are in view.
+A key of three left tuples in lanes 2 to 4 cannot be told from a longer run, so it now takes the run path, at
+three pairs a cycle for each of its right tuples after the first. In the random joins this gives up one cycle
+of latency at most (11 cycles after the slot with the carry alone, 12 with all four rules). A key of two or
+three left tuples straight after a run with one right tuple still takes the run path when fewer than two of its
+right tuples are in view (the next-run start of COLLECT).
 
 Unmapped codes
 ~~~~~~~~~~~~~~
@@ -160,12 +169,19 @@ Consumable lanes
   complete, its key is below ``bound_right``, and every right lane in view with its key is consumed in the same
   cycle. With no right lane of its key in view it has no pair.
 - The pair budget is four a cycle, and it counts window pairs only. Right lanes are taken in order while the
-  pairs of the lanes taken so far add up to four or fewer, so a right lane with four left partners is always
-  taken alone.
+  pairs of the lanes taken so far add up to four or fewer, so a right lane with four left partners is taken
+  alone, unless the next lane is split and carried (below).
 - The first right lane whose pairs overrun the budget is split. Lane 0 never overruns it, since a right lane
   has four pairs at most. When the split lane is consumable and every lane ahead of it is consumed, it sends
-  as many of its pairs as the budget still holds, in left lane order, and stays in view. The next cycle it is
+  as many of its pairs as the budget still holds (possibly none), in left lane order, and stays in view. The
+  next cycle it is
   right lane 0, sends the rest of its pairs and is consumed. Its left partners are not consumed before then.
+- A split lane that holds the last right tuple of its key is consumed in the cycle of the split, with its left
+  partners, in MERGE only, when no left lane from 0 to 2 begins a run suffix (so no run can start in that
+  cycle), its left partners are one block of lanes, and four ring entries are free. Its key's left partners
+  are one block whenever the left stream is in order. The partners that it has not been
+  paired with are written to the ring, and the next match record carries them as a run record of that right
+  tuple, ahead of its window pairs. The record frees the entries as the packer reads them.
 - Each side consumes the prefix of consumable lanes, and consumption never passes a lane that is not
   consumable.
 - Window pairs are right lane major and left lane minor. Left lanes of a run being collected form no window
@@ -183,10 +199,11 @@ Modes
    * - MERGE
      - No run held. The consumable lanes are consumed and the 16-bit match matrix goes to the match register
        with the tuples in view. If the left lanes from some lane ``k`` on all hold the key of the lookahead,
-       ``k`` is 0 or 1, and every lane before ``k`` is consumed, lanes ``k`` to 3 start a run in the run buffer
-       and the mode becomes COLLECT. A key seen only in lanes 2 to 4 waits until it reaches lane 0 or 1, so
-       that a key of two or three left tuples is paired in the window. A start needs four free entries and no prefix compare in progress. A start at lane 0 also
-       waits while an unmapped right head is compared with ``L0``.
+       ``k`` is 0 to 2, and every lane before ``k`` is consumed, lanes ``k`` to 3 start a run in the run buffer
+       and the mode becomes COLLECT. A key seen only in lanes 3 and 4 waits until it reaches lane 2 or lower,
+       so that a key of two left tuples is paired in the window. A start needs four free entries, no prefix
+       compare in progress, and no carry record waiting for the match register, at any lane. A start at lane 0
+       also waits while an unmapped right head is compared with ``L0``.
    * - COLLECT
      - Each cycle the prefix of left lanes with the run's key moves into the run buffer, while the window
        rules go on for the right lanes below the run's key. Entries past ``RUN_DEPTH`` are counted, not stored.
@@ -197,8 +214,10 @@ Modes
        before it are consumed, with one run record that frees the run, the window rules go on for the lanes
        past the run in the same cycle, and the mode returns to MERGE. A next run that starts at the lane
        straight after this one's end may start in the same cycle, at lane 2 or 3 only when fewer than two
-       right lanes hold its key. In every other case the mode becomes RUN.
-       Collection pauses while fewer than four entries are free, unless the run already has 28.
+       right lanes hold its key. If instead the first right lane not below the run's key and the lane after it
+       both hold the key, that first tuple and the lanes before it are consumed with one run record that does
+       not free the run. In every case but the one right tuple the mode becomes RUN. Collection pauses while
+       fewer than four entries are free, unless the run already has ``RUN_DEPTH``.
    * - RUN
      - The window rules are off. The prefix of right lanes below the run's key is consumed without pairs. A
        right tuple with the run's key is consumed with one run record, one tuple a cycle, and that record
@@ -209,7 +228,11 @@ Modes
        lane 0.
 
 Run records are not exception records. They need room in the match register only, and do not count against
-the pair budget, since the packer spreads their pairs over as many beats as they need.
+the pair budget, since the packer spreads their pairs over as many beats as they need. A carry record is a run
+record of up to four entries. It is made in MERGE only, in the cycle after its split, and no other run
+record can fall in that cycle or before it leaves, because a carry is never made in a cycle that starts a run
+and no run starts while a carry record waits. The end record waits while a carry record does. A RUN record that
+frees the run ends RUN in its own cycle.
 
 Unmapped and error lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -233,10 +256,10 @@ Drain and end of join
   it, or else on an empty beat. The end record is made only once every exception record of the join is in the
   exception queue.
 
-- With sorted streams and both views full, some step is always possible. A stream out of order can leave the
-  merge with none. After one idle cycle with both views full (no consume, record, prefix compare or run step,
-  and room downstream), the right head is dropped without a pair, or the left head once the right side is
-  empty, so that an out-of-order join still ends.
+- With sorted streams, and each view either full or holding its stream's end, some step is always possible. A
+  stream out of order can leave the merge with none. After one idle cycle in that state (no consume, record,
+  prefix compare or run step, and room downstream), the right head is dropped without a pair, or, when the
+  right view holds no tuple, the left head, so that an out-of-order join still ends.
 
 The merge stage issues at most one record a cycle. A step that makes a record waits while the exception queue
 has no room, and a step that makes pairs waits while the match register cannot advance. Both conditions come
@@ -246,11 +269,14 @@ Pair path
 ~~~~~~~~~
 
 The pair select register ranks the window pairs of a match record into lanes and passes its run record
-along. The packer behind it holds one record at a time with a count of the pairs already sent, and fills each
+along. When the packer does not take it, the ranked record goes into the record queue, six records deep, and
+the pair select register is loaded from the head of the queue while the queue holds any, so records keep
+their order. The match register advances while the queue has room, a condition taken from registers. The
+packer behind them holds one record at a time with a count of the pairs already sent, and fills each
 output beat in order: first the rest of the record it holds, then the first pairs of the next record. A run
 record gives the run's entries in order, each with the record's right row ID and the run's code, and its window
-pairs follow. So every beat carries four pairs while at least four are waiting, and a beat is partial only when
-the pairs run out. The packer reads the run buffer on four ports, each at the entry that its lane takes from
+pairs follow. A beat draws on two records at most, so a run of small records in the queue can give partial
+beats while pairs wait behind them. The packer reads the run buffer on four ports, each at the entry that its lane takes from
 the current or the next record. While it reads a record that frees its run, it moves the ring's free pointer
 past the entries of each beat it forms, and the merge stage sees the pointer in the next cycle.
 
@@ -320,9 +346,16 @@ to carry a wire. A path that misses is fixed in the RTL during the trial netlist
 A run's pairs wait for the run to end. A run of ``n`` left tuples spans at most ``ceil(n/4) + 1`` beats, and
 its record is made two cycles after the last of them enters, or three when the next key is in the following
 beat. Its first four pairs leave three cycles later and the rest follow at four a cycle, as its tuples came
-in. The first pair of a run of 28 that starts a beat therefore leaves 6 + 3 + 3 = 12 cycles after its left
-tuple entered, which is the bound with nothing in hand, and every other pair of the run is as early or
-earlier. This sets ``RUN_DEPTH`` at 28 at most, as the requirements allow.
+in. The view can run up to four tuples behind the input without any stall, for example after a key of two left
+tuples has waited at lanes 3 and 4. The run is then seen to end only when the next key reaches the lookahead,
+so the record is made three cycles after the run's last tuple enters in every alignment. A run of up to 21
+tuples spans at most six beats, and its first pair leaves 5 + 3 + 3 = 11 cycles after its left tuple entered.
+A run of 22 to 25 can span seven beats (for 24, one tuple in lane 3, five full beats and three tuples), and
+its first pair then leaves 6 + 3 + 3 = 12 cycles after, with nothing in hand. Runs of 26 to 28 can span eight
+beats and leave a cycle late by this count. A record queued ahead of a run's record holds pairs earlier in
+the output order, whose slots push the run's slots back by the time that the packer spends on them. At 24 the
+latency run's probes behind a 1 x 24 key give 12 cycles, the same as alone, while at 26 the same probe from
+lane 3 gave 14. This sets ``RUN_DEPTH`` at 25 at most, and at 24 with the ring rule.
 
 The bound holds when nothing stalls, which we take to mean all of the following for the pair:
 
@@ -341,8 +374,11 @@ Within a join, an excused pair counts as due no earlier than 12 cycles before it
 the pairs behind it follow from that. A stall therefore lets the pairs queued behind it fall behind by the
 stall's own delay and no further. The bound does not cover the rate, because
 a unit that holds an input off delays the due cycles too. The rate of keys of one left and many right tuples,
-and of back-to-back keys of many left tuples and one right tuple, is therefore a figure of its own: at least
-3.9 pairs a cycle between the first and the last pair beat of a join, as for one-to-one keys.
+of back-to-back keys of many left tuples and one right tuple, and of their mix, is therefore a figure of its
+own: at least 3.9 pairs a cycle between the first and the last pair beat of a join, as for one-to-one keys.
+The latency run holds its other long joins to the same figure: back-to-back 3 x 3 and 4 x 2 keys, alternating
+7 x 1 and 2 x 8 keys, 1 x 1, 1 x 1 and 5 x 2 keys repeated, and 1 x 1 and 2 x 2 keys repeated (4.000, 4.000,
+3.988, 3.956 and 4.000 pairs a cycle at route-15).
 
 The second condition matters where the key ranges of the two streams advance at different rates. One stream
 then backs up in its queue, and a tuple that enters behind that backlog waits for up to five left beats or
@@ -368,8 +404,8 @@ cycle, does not reach the scheduler or the skid buffers.
 - The left queue holds 4 beats, for the same reason: the skid buffer pushes while the registered count is below
   4, two beats are held for the view and lookahead, one is being loaded into the view register, and the fourth
   slot takes the push in a cycle whose pop the count does not yet show.
-- Pairs flow from the match register through the pair select register and the packer to the east output
-  register, which has a skid register behind it. Each stage advances on a ready formed from registers, and
+- Pairs flow from the match register through the pair select register, the record queue and the packer to
+  the east output register, which has a skid register behind it. Each stage advances on a ready formed from registers, and
   ``out_tready`` feeds only the output register and its enable.
 - The exception queue holds 8 records behind its east output register.
 
@@ -420,8 +456,9 @@ they have one Liberty view, which is typical.
 Floorplan
 ---------
 
-The figures below are estimates from the planned cell count. The first synthesis run replaces the cell area,
-and the first placement run, with its congestion map, confirms the rows and the band.
+The core is sized by the floorplan script from the synthesized netlist at 53% utilization and 1.2 tall to 1
+wide, so these figures follow the netlist. The plan's estimate (5,600 um2 of cells with scan and a core of
+150 x 180 um) was replaced by the first synthesis run.
 
 Core size
 ~~~~~~~~~
@@ -431,18 +468,18 @@ Core size
 
    * - item
      - value
-   * - standard cells with scan (estimate)
-     - 5,600 um2
+   * - standard cells with scan, as the floorplan counts them (route-15)
+     - 10,852 um2
    * - macros (8 x 375.1 + 4 x 1,404.5)
      - 8,618 um2
-   * - core at 53% utilization
-     - 26,830 um2
-   * - core, 1.2 tall to 1 wide
-     - 150 um wide, 180 um tall (27,000 um2, 52.7%)
+   * - core, 1.2 tall to 1 wide, at 53% utilization
+     - 174.6 um wide, 209.5 um tall (36,577 um2, 53.2%)
+   * - die, with a margin of 2.16 um
+     - 178.9 x 213.8 um (38,256 um2)
 
-Note that the register estimate under Test (about 11,800 scan flops of 0.36 um2, 4,300 um2 in flops alone)
-puts the cells nearer 6,800 um2. The core would then be 156 x 187 um. The rows below still fit, and the band
-grows to 61 um.
+The die is over the specification's goal of 35,200 um2, which is the 53% outline of route-14's netlist. The
+record queue's 3,654 flip-flops and their clock gates and read multiplexer account for the growth; the
+utilization stays at 53%. The macro rows below are placed from the core's edges and still fit.
 
 Macro rows
 ~~~~~~~~~~
@@ -560,7 +597,7 @@ Scan
 
 - All ``clk`` registers except the two reset synchronizer flops is a scan flop (``SDFHx1`` and its sizes).
   The TAP's ``tck`` registers are not scanned.
-- There are 16 chains of at most 920 flops, with ``scan_in[15:0]`` and ``scan_out[15:0]`` on the south edge.
+- There are 16 chains of at most 1,140 flops, with ``scan_in[15:0]`` and ``scan_out[15:0]`` on the south edge.
   They are stitched by placement after the first global placement, in the order of their locations. Since
   ``SDFHx1`` has only an inverted output, data inverts along a chain. No chain ends on a synchronizer's first
   stage.
@@ -599,7 +636,9 @@ The chains have little spare. We expect about 11,800 scan flops against 12,800 p
 If the first synthesis counts more than 12,800 scan flops, the chains grow past 800 and shift time grows with
 them. No scan port is added. The cross-key packing did that: its 48-entry ring and the packer's held record
 brought the synthesized netlist to 14,521 ``clk`` flops, so the chains hold up to 908 flops and the limit is
-920. A pattern then shifts in 9.2 us at 100 MHz.
+920. The record queue of the fourth latency attempt added 3,654 more, and with 24 run entries and a 44-entry ring
+the netlist has 18,022 scan flops, so the chains hold up to 1,127 and the limit is 1,140. A pattern then shifts
+in 11.4 us at 100 MHz.
 
 Memory BIST
 ~~~~~~~~~~~

@@ -1,10 +1,10 @@
-Wide-key latency: three attempts
-================================
+Wide-key latency: four attempts
+===============================
 
 The latency run (``+test=latency``) holds every pair of mapped codes to 12 cycles after its output slot, in
 joins whose streams are never held by the bench, and measures each wide join's rate against 3.9 pairs a
-cycle. It has failed since it was written. We made three attempts at it. The first landed with route-10, the
-second lands with route-12, and the third was measured in simulation and not landed. All figures below are
+cycle. It failed from when it was written until the fourth attempt. The first attempt landed with route-10, the
+second with route-12, the third was measured in simulation and not landed, and the fourth lands with route-15. All figures below are
 from ``+test=latency`` with seed 1 on the RTL named in each row.
 
 Attempt 1: cross-key packing
@@ -144,10 +144,151 @@ real exit, in the specification and the bench. With route-12's RTL the latency r
 
 Every figure in the tables above was measured with the old rule.
 
-What stays open
----------------
+What stayed open after the third attempt
+----------------------------------------
 
-The latency run stays a listed miss. The mix of wide keys runs at 3.330 pairs a cycle against 3.9, and one
+The latency run stayed a listed miss. The mix of wide keys runs at 3.330 pairs a cycle against 3.9, and one
 random join has 12 pairs at 13 cycles after the slot. Both limits are stated in the specification's section
 Merge, runs and the run buffer. Meeting the rate as well needs either a queue of records with a smaller
 ``RUN_DEPTH``, or pairs of a run sent before the run is known to fit, which the overflow rule forbids.
+
+Attempt 4: run depth from the budget, record queue, carried remainder
+----------------------------------------------------------------------
+
+The specification's own budget gave a run of 28 no cycle in hand (6 + 3 + 3 = 12), and the third attempt had
+measured the record queue passing the mix only at a depth of 16. The requirements plan 24 entries. We set
+``RUN_DEPTH`` to 24, the largest depth at which every run's first pair leaves with a cycle in hand (section
+Pipeline and latency of the specification), sized the ring by the same rule as before (24 + 16 + 4 = 44
+entries), and looked at each failing join again with a trace of the merge decision.
+
+- Mixed wide keys. The merge stage stops while the packer sends a run of one right tuple, as the third
+  attempt found. A queue of six ranked records behind the pair select register keeps it going.
+- Back-to-back 3 x 3 keys. The trace showed a three-cycle pattern for every key: three and one pairs (right
+  lane 1 split), two and two (right lane 2 split), then the last pair alone, because the key's left tuples
+  stayed in view for it and the next key's third left tuple was still behind the lookahead. A split right tuple
+  that is the last of its key now leaves in the cycle of the split, and its left partners are written to the
+  ring and sent by a run record in the next match record (the carried remainder). Each key then takes 2.25
+  cycles.
+- Random join 14. The late pairs (keys of 1 x 3, 1 x 3 and 3 x 2 after a 2 x 3 key) came after cycles with
+  one or two window pairs. The trace showed most of those to be split remainders of keys of three left tuples
+  (a 3 x 2 key took two cycles, three pairs and then three), not the steps over left-only and right-only keys
+  that the third attempt named. The carried remainder removes them. A rule that consumes left tuples with no
+  partner before their key is complete was also tried, and gained one cycle (11 to 10 with the carry alone),
+  but it lengthens the left consume path, so it was left out.
+- The joins of design review rows U1 and U2 were added to the latency run. U2 (1 x 1, 1 x 1 and 5 x 2,
+  repeated) missed the bound at 14 cycles, because each group took five cycles: two pairs, a cycle for the 5-run
+  to reach lane 0, a collect cycle without a record, and two RUN cycles. Two rules fix it: the cycle that ends
+  a collection makes the record of the first of several right tuples, and runs start at lane 2 as well.
+
+Each change was measured alone on a scratch copy with the change switched by a define, then all together, all
+with ``+test=latency`` and seed 1 and with ``RUN_DEPTH`` 24 in both the RTL and the bench. A queue depth counts
+the pair select register too, so the landed queue of six is depth 7. "Random" is the worst of the 30 random
+joins, in cycles after the slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - random joins, worst
+     - mixed join, pairs a cycle
+     - 3 x 3, pairs a cycle (worst)
+     - U1 7 x 1 and 2 x 8, pairs a cycle (worst)
+     - U2 1 x 1, 1 x 1, 5 x 2, pairs a cycle (worst)
+     - errors
+   * - route-14 (``RUN_DEPTH`` 28)
+     - 13
+     - 3.330
+     - 3.000 (13)
+     - 3.833 (12)
+     - 2.384 (14)
+     - 4
+   * - ``RUN_DEPTH`` 24 alone
+     - 13
+     - 3.441
+     - 3.000 (13)
+     - 3.833 (12)
+     - 2.384 (14)
+     - 4
+   * - with the queue alone
+     - 13
+     - 3.914
+     - 3.000 (13)
+     - 3.833 (12)
+     - 2.384 (14)
+     - 3
+   * - with the carried remainder alone
+     - 11
+     - 3.441
+     - 4.000 (8)
+     - 3.833 (12)
+     - 2.384 (14)
+     - 2
+   * - with the first record at collection end alone
+     - 13
+     - 3.441
+     - 3.000 (13)
+     - 3.833 (12)
+     - 2.975 (13)
+     - 4
+   * - with run starts at lane 2 alone
+     - 15
+     - 3.449
+     - 3.000 (13)
+     - 3.833 (12)
+     - 2.975 (13)
+     - 4
+   * - first record and lane-2 starts
+     - 15
+     - 3.449
+     - 3.000 (13)
+     - 3.833 (12)
+     - 3.956 (9)
+     - 3
+   * - all four (landed)
+     - 12
+     - 3.935
+     - 4.000 (8)
+     - 3.988 (9)
+     - 3.956 (9)
+     - 0
+   * - all four, queue depth 6
+     - 12
+     - 3.924
+     - 4.000 (8)
+     - 3.988 (9)
+     - 3.956 (9)
+     - 0
+   * - all four, queue depth 8
+     - 12
+     - 3.935
+     - 4.000 (8)
+     - 3.988 (9)
+     - 3.956 (9)
+     - 0
+
+Every join of the mix stayed within 12 cycles in every row. With all four rules the whole latency run passes.
+It also passed at ``RUN_DEPTH`` 20, 26 and 28 (mix at 3.965, 3.966 and 3.937 pairs a cycle), so the bench does
+not tell 24 from 28. The depth rests on the budget: from 25 on, a run that fills its last beat leaves its first
+pair with no cycle in hand, and a run record can wait one cycle behind the record the packer sends. The third
+attempt's measurement with an eight-deep queue and the route-10 merge stage found 6 pairs of the mix late at 28.
+
+The first version of the carried remainder lost pairs in the random joins when run starts at lane 2 were added
+(211 of 216 pairs in join 14): a carry and a run start in the same cycle both wrote the ring with different
+bases. A carry is now made only in a cycle that can start no run, and the random joins cover the rule. The
+review of the attempt found five more faults in the text and one in the RTL (design review rows V1 to V5), and
+row V1 added the run-depth probes to the latency run.
+
+The queue holds six records of 609 bits (four ranked pairs of 128 bits, the count, the end flag and a run record
+of 93 bits), 3,654 flip-flops, with a clock gate for each entry. Synthesis of the landed RTL gives 58,060 cells
+and 18,142 flip-flops, against 51,408 and 14,581 for route-14, and the pair emitter now holds 4,273 of the
+flip-flops. The closing route's record gives the placed area and the die.
+
+The run with all four rules, on the repository's RTL (commit of route-15)::
+
+    latency join 24x1: 40 keys, 960 pairs expected, 960 seen, timed, 0 late, longest 11 cycles after the slot
+    latency join mixed 1x1, 1xn, nx1 (n 5 to 24): 150 keys, 1452 pairs expected, 1452 seen, timed, 0 late, longest 12 cycles after the slot, 3.935 pairs a cycle
+    latency join 3x3: 60 keys, 540 pairs expected, 540 seen, timed, 0 late, longest 8 cycles after the slot, 4.000 pairs a cycle
+    latency join 7x1 and 2x8, alternating: 60 keys, 690 pairs expected, 690 seen, timed, 0 late, longest 9 cycles after the slot, 3.988 pairs a cycle
+    latency join 1x1, 1x1 and 5x2, repeated: 90 keys, 360 pairs expected, 360 seen, timed, 0 late, longest 9 cycles after the slot, 3.956 pairs a cycle
+    latency: 30 joins timed, 0 not timed, 2853 pairs excused by a held stream, longest 12 cycles after the slot
+    BENCH PASS
