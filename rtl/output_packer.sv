@@ -42,7 +42,7 @@ module output_packer
   // Lane decodes of the head counts, kept in registers so that the run buffer index starts from flops
   logic [3:0]           head_lane;           // lane f carries a head pair
   logic [3:0]           head_run_lane;       // lane f carries a head run pair
-  logic [4:0]           head_start;          // one-hot, the lane where the next record starts
+  logic [3:0]           head_start;          // one-hot start lane of the next record, none while the head fills the beat
   logic                 head_more;           // more than one beat left
 
   // BEAT PLAN
@@ -189,7 +189,7 @@ module output_packer
       head_entry <= '0;
       head_lane <= '0;
       head_run_lane <= '0;
-      head_start <= 5'b00001;
+      head_start <= 4'b0001;
       head_more <= 1'b0;
     end else begin
       head_remaining <= remaining_next;
@@ -203,7 +203,6 @@ module output_packer
       for (int h = 0; h < 4; h++) begin
         head_start[h] <= remaining_next == 6'(h);
       end
-      head_start[4] <= remaining_next >= 6'd4;
       head_more <= remaining_next > 6'd4;
     end
   end

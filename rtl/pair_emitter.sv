@@ -215,6 +215,19 @@ module pair_emitter
     end
   end
 
+  // The head entry is picked with a default, so that the read is defined for every pointer value and the
+  // netlist can be proved equal to it without the pointer's range.
+  record_t queue_out;
+
+  always_comb begin
+    queue_out = queue_entries[0];
+    for (int e = 1; e < QUEUE_DEPTH; e++) begin
+      if (queue_head == 3'(e)) begin
+        queue_out = queue_entries[e];
+      end
+    end
+  end
+
   // PAIR SELECT REGISTER
   logic    select_load;
   record_t select;
@@ -241,7 +254,7 @@ module pair_emitter
 
   always_ff @(posedge pair_clock) begin
     if (queue_count != 3'd0) begin
-      select <= queue_entries[queue_head];
+      select <= queue_out;
     end else begin
       select <= ranked;
     end
