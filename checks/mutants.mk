@@ -5,7 +5,8 @@
 # RTL is not compared with the unchanged RTL directly, because the equivalence check reads word-level cells on
 # the reference side only.
 MUTANT_DIR := build/mutant_proofs
-MUTANT_NAMES := $(basename $(notdir $(wildcard checks/mutants/*.patch)))
+# record_left_run is proved by induction below, since register pairing cannot relate its two designs.
+MUTANT_NAMES := $(filter-out record_left_run,$(basename $(notdir $(wildcard checks/mutants/*.patch))))
 
 .PHONY: mutant-proofs
 
@@ -55,3 +56,60 @@ $(MUTANT_DIR)/$(1)/pass: $(MUTANT_DIR)/$(1)/mutated/ref.v $(MUTANT_DIR)/$(1)/unc
 endef
 
 $(foreach name,$(MUTANT_NAMES),$(eval $(call mutant_rules,$(name))))
+
+# INDUCTION PROOFS
+# A mutant that changes registers only in states that no output shows is proved by k-induction with SymbiYosys.
+# checks/mutants/NAME_miter.sv holds merge_core and a copy with the patch applied and the module renamed, each
+# with its own exception queue, under shared free inputs, together with the invariants that close the induction.
+# Only sby's PASS line passes. The negative case tests/cases/record_left_run_merge.patch changes the left code of
+# records that are sent, and must end in FAIL with a counterexample.
+INDUCTION_MUTANTS := record_left_run
+INDUCTION_RTL := rtl/merge_join_pkg.sv rtl/clock_gate.sv rtl/merge_core.sv rtl/exception_queue.sv
+# sby stops a proof itself after the timeout of its .sby file and reports TIMEOUT. This limit ends a run that hangs.
+INDUCTION_LIMIT_S := 1500
+INDUCTION_VERSIONS = $(shell yosys -V 2>&1; sby --version 2>&1; yices-smt2 --version 2>&1 | head -1)
+INDUCTION_RUN_DEPTH = $(shell sed -n 's/^ *parameter int RUN_DEPTH = \([0-9][0-9]*\).*/\1/p' rtl/merge_join.sv)
+
+.PHONY: mutant-induction mutant-induction-negative
+
+mutant-induction: $(foreach name,$(INDUCTION_MUTANTS),$(MUTANT_DIR)/$(name)_induction/pass)
+mutant-induction-negative: $(MUTANT_DIR)/record_left_run_merge_induction/fail
+
+# $(call induction_rules,FOLDER,PATCH,PROOF,STATUS,RESULT): the proof PROOF (checks/mutants/PROOF.sby and
+# PROOF_miter.sv) on the mutant of PATCH, which writes FOLDER/RESULT when sby ends in STATUS (PASS or FAIL)
+define induction_rules
+$(MUTANT_DIR)/$(1)/inputs.sha: FORCE
+	@test -f $(2) || { echo "no patch $(2)"; exit 1; }
+	$$(call content_stamp,$(INDUCTION_RTL) rtl/merge_join.sv $(2) checks/mutants/$(3).sby \
+		checks/mutants/$(3)_miter.sv checks/mutants/clock_gate_cell.sv,\
+		$(4) $$(INDUCTION_RUN_DEPTH) $(INDUCTION_LIMIT_S) $(THREADS) $$(INDUCTION_VERSIONS))
+
+$(MUTANT_DIR)/$(1)/$(5): $(MUTANT_DIR)/$(1)/inputs.sha
+	@rm -f $$@
+	@test -n "$$(INDUCTION_RUN_DEPTH)" || { echo "rtl/merge_join.sv gives no RUN_DEPTH"; exit 1; }
+	rm -rf $(MUTANT_DIR)/$(1)/source $(MUTANT_DIR)/$(1)/mutated $(MUTANT_DIR)/$(1)/proof
+	mkdir -p $(MUTANT_DIR)/$(1)/source $(MUTANT_DIR)/$(1)/mutated
+	cp $(INDUCTION_RTL) checks/mutants/$(3).sby checks/mutants/$(3)_miter.sv checks/mutants/clock_gate_cell.sv \
+		$(MUTANT_DIR)/$(1)/source/
+	cp --parents rtl/merge_core.sv $(MUTANT_DIR)/$(1)/mutated/
+	patch -d $(MUTANT_DIR)/$(1)/mutated -p1 --forward --no-backup-if-mismatch < $(2)
+	sed 's/^module merge_core\b/module merge_core_mutated/' $(MUTANT_DIR)/$(1)/mutated/rtl/merge_core.sv \
+		> $(MUTANT_DIR)/$(1)/source/merge_core_mutated.sv
+	@test "$$$$(grep -c '^module merge_core_mutated$$$$' $(MUTANT_DIR)/$(1)/source/merge_core_mutated.sv)" = 1 \
+		|| { echo "the mutated copy of merge_core was not renamed"; exit 1; }
+	printf '%s\n' -G RUN_DEPTH=$$(INDUCTION_RUN_DEPTH) merge_join_pkg.sv clock_gate.sv clock_gate_cell.sv \
+		merge_core.sv merge_core_mutated.sv exception_queue.sv $(3)_miter.sv > $(MUTANT_DIR)/$(1)/source/files.f
+	@cd $(MUTANT_DIR)/$(1)/source && \
+		timeout $(INDUCTION_LIMIT_S) sby -f -j $(THREADS) -d ../proof $(3).sby > ../sby.log 2>&1; \
+		grep -h "Assert failed\|induction: .*failed\|summary: .*returned\|DONE (" ../sby.log | cut -c1-200; \
+		grep -q "DONE ($(4), rc=" ../sby.log || { echo "sby did not end in $(4) ($(MUTANT_DIR)/$(1)/sby.log)"; exit 1; }
+	@test $(4) = PASS || ls $(MUTANT_DIR)/$(1)/proof/engine_*/trace.vcd > /dev/null \
+		|| { echo "sby gave no counterexample"; exit 1; }
+	@echo "$$$$(grep -h -o 'DONE ($(4), rc=[0-9]*)' $(MUTANT_DIR)/$(1)/sby.log): $(1), $$$$(grep -h -o 'Elapsed clock time.*' \
+		$(MUTANT_DIR)/$(1)/sby.log)" | tee $$@
+endef
+
+$(foreach name,$(INDUCTION_MUTANTS),$(eval $(call induction_rules,$(name)_induction,checks/mutants/$(name).patch,$(name),PASS,pass)))
+$(eval $(call induction_rules,record_left_run_merge_induction,tests/cases/record_left_run_merge.patch,record_left_run,FAIL,fail))
+
+SIGNOFF_CHECKS += mutant-proofs mutant-induction mutant-induction-negative
