@@ -1,20 +1,20 @@
 Merge-join unit: integration notes
 ==================================
 
-``merge_join`` is handed to chip integration as a hard block of 171.396 x 205.2 um (core 167.08 x 200.88 um)
+``merge_join`` is handed to chip integration as a hard block of 179.01 x 213.84 um (core 174.69 x 209.52 um)
 in ASAP7, with its 12 SRAM macros inside. Signal pins stand on the west, east and south edges, and both
 supplies are pins on M9 over the whole block, where the bumps land. The accelerator places 16 copies, and every
 copy takes the same views.
 
-Every figure below names the run it comes from. Route-14 is the layout that is handed off and put to sign-off,
-built from the RTL of commit e68446c (28 run-buffer entries, cross-key packing and the split right tuple) with
-the flow of commit 530349f. Figures of older runs are given where route-14 has none of its own, and the runs
-table lists every run.
+Every figure below names the run it comes from. Route-15 is the layout that is handed off and put to sign-off,
+built from the RTL of commit 11aec52 (24 run-buffer entries, a 44-entry ring, a queue of six ranked records and
+the carried remainder) with the flow of commit 716295d. A figure of an older run is given only for comparison,
+with its run, and the runs table lists every run.
 
 Outline and pins
 ----------------
 
-The pins below were read from route-14's routed DEF. Positions are pin centres in um from the die's lower
+The pins below were read from route-15's routed DEF. Positions are pin centres in um from the die's lower
 left corner, along the edge (y on the west and east edges, x on the south edge). The north edge carries no
 pin.
 
@@ -31,74 +31,74 @@ pin.
    * - left stream
      - west
      - M4
-     - 187
-     - 102.636 to 126.828
+     - 194
+     - 106.956 to 137.196
      - in, ``left_tready`` out
    * - left stream
      - west
      - M6
-     - 141
-     - 102.672 to 126.608
+     - 134
+     - 107.024 to 137.104
      - in
    * - right stream
      - west
      - M4
      - 192
-     - 45.516 to 79.884
-     - in
+     - 45.804 to 106.860
+     - in, ``right_tready`` out
    * - right stream
      - west
      - M6
      - 135
-     - 45.456 to 79.888
-     - in, ``right_tready`` out
+     - 45.712 to 106.896
+     - in
    * - pair stream
      - east
      - M4
-     - 301
-     - 51.372 to 123.084
-     - out, ``out_tready`` in
+     - 310
+     - 53.484 to 128.268
+     - out
    * - pair stream
      - east
      - M6
-     - 218
-     - 51.344 to 123.024
-     - out
+     - 209
+     - 53.520 to 128.272
+     - out, ``out_tready`` in
    * - exception channel
      - east
      - M4
-     - 73
-     - 133.452 to 142.572
+     - 75
+     - 139.020 to 148.140
      - out, ``exc_tready`` in
    * - exception channel
      - east
      - M6
-     - 58
-     - 133.392 to 142.480
+     - 56
+     - 139.024 to 148.112
      - out
    * - clock and reset
      - south
      - M5
      - 2
-     - 143.436 to 144.204
+     - 149.772 to 150.540
      - in
    * - TAP
      - south
      - M5
      - 5
-     - 143.628 to 144.108
+     - 149.964 to 150.444
      - in, ``tdo`` out
    * - scan
      - south
      - M5
      - 34
-     - 143.532 to 167.340
-     - ``scan_out`` at 146.124 to 148.140, ``scan_in`` at 165.516 to 167.340
+     - 149.868 to 174.924
+     - ``scan_out`` at 150.636 to 152.460, ``scan_in`` at 151.308 to 174.924
    * - ``VDD``, ``VSS``
      - whole block
      - M9
      - 1 each
-     - 31 straps a net, below
+     - 32 and 33 straps, below
      - supply
 
 That is 1,346 signal pins and two supply pins. The single pins of the south edge stand close together east of
@@ -110,29 +110,30 @@ the map-bank row:
    * - pin
      - x (um)
    * - ``rst_n``
-     - 143.436
+     - 149.772
    * - ``scan_en``
-     - 143.532
+     - 149.868
    * - ``tck``
-     - 143.628
+     - 149.964
    * - ``tdi``
-     - 143.724
+     - 150.060
    * - ``tdo``
-     - 143.820
+     - 150.156
    * - ``test_mode``
-     - 143.916
+     - 150.252
    * - ``tms``
-     - 144.012
+     - 150.348
    * - ``trst_n``
-     - 144.108
+     - 150.444
    * - ``clk``
-     - 144.204
+     - 150.540
 
 - Pin shapes touch the die edge. They are 0.084 x 0.024 um on M4, 0.069 x 0.032 um on M6 and 0.024 x 0.084 um
   on M5.
 - The pin regions keep 4 um clear of every corner. The south pins may only lie east of the map-bank row, from
-  1 um past the last bank's edge (x 143.37) to 4 um short of the south-east corner. Within those regions the
-  pins were placed where their logic sits, so the bands above are narrower than the regions.
+  1 um past the last bank's edge (x 149.71) to 4 um short of the south-east corner. Within those regions the
+  pins were placed where their logic sits, so the bands above are narrower than the regions, except the pair
+  stream's, which fills its region.
 - Inside the block each SRAM has a placement keep-out of 1.0 um in x and 1.08 um in y, which the floorplan
   check holds.
 - The abstract blocks M1 to M8 and the implant layers over the whole outline. M8 holds the block's straps.
@@ -153,29 +154,36 @@ pad feeds the M9 straps of its net that run under it. The pad centres are:
      - x 25
      - x 75
      - x 125
+     - x 175
    * - 175
      - VSS
      - VDD
      - VSS
+     - VDD
    * - 125
      - VDD
      - VSS
      - VDD
+     - VSS
    * - 75
      - VSS
      - VDD
      - VSS
+     - VDD
    * - 25
      - VDD
      - VSS
      - VDD
+     - VSS
 
-Each rail has six bumps. The grid ends at x 150 and y 200 um, so the strip east of x 150 um holds no bump.
-The point farthest from a VDD bump is the north-east corner (93 um), and from a VSS bump the south-east
-corner (88 um). The feed points under each pad are written into the sign-off configuration from the routed
-layout by a committed script, and sign-off stops when they no longer fit the die. The IR figures hold for
-these bump sites only. A top whose bump grid is offset from the block's corner moves the feed points, and
-the block must then be measured again with the top's sites.
+Each rail has eight bumps. The grid ends at y 200 um, so the strip north of y 200 um holds no bump. The pads
+of the column at x 175 um reach 6 um past the east edge, so fewer straps run under them. They are fed at 20
+points for a VDD pad and 30 for a VSS pad, where the other pads have 30 to 40. The feed points number 260 for
+VDD and 280 for VSS. The point farthest from a VDD bump is the north-west corner (84 um), and from a VSS bump
+the south-west corner (79 um). The feed points under each pad are written into the sign-off configuration
+from the routed layout by a committed script, and sign-off stops when they no longer fit the die. The IR
+figures hold for these bump sites only. A top whose bump grid is offset from the block's corner moves the
+feed points, and the block must then be measured again with the top's sites.
 
 The grid carries nothing else on M8 and M9:
 
@@ -187,10 +195,11 @@ The grid carries nothing else on M8 and M9:
      - straps
    * - M9
      - vertical
-     - 1.6 um wide, 5.4 um pitch per net, VSS 2.6 um west of VDD, from y 2.151 to 203.049 um
+     - 1.6 um wide, 5.4 um pitch per net, VSS 2.6 um west of VDD, from y 2.151 to 211.689 um
    * - M8
      - horizontal
-     - 1.6 um wide, 5.4 um pitch per net, from x 4.96 to 168.56 um
+     - 1.6 um wide, 5.4 um pitch per net, VDD from x 4.96 to 173.96 um and VSS from x 2.36 to
+       176.76 um
    * - M7
      - vertical
      - 0.544 um wide, 21.6 um pitch, and two more a net over each map bank, 4.32 um apart
@@ -201,8 +210,8 @@ The grid carries nothing else on M8 and M9:
      - horizontal
      - cell rails
 
-The supply pins are the M9 straps themselves, 31 a net. VDD straps are centred from x 5.76 to 167.76 um and
-VSS straps from x 3.16 to 165.16 um.
+The supply pins are the M9 straps themselves, 32 for VDD and 33 for VSS. VDD straps are centred from x 5.76
+to 173.16 um and VSS straps from x 3.16 to 175.96 um.
 
 IR drop share
 ~~~~~~~~~~~~~
@@ -215,7 +224,7 @@ M9. Sign-off holds the block to the whole 3% (2.4% at the virus's own power, the
 section Power and IR), so that limit alone leaves the top nothing. We therefore give the top what the block
 does not use.
 
-Sign-off of route-14's power and IR gives these static drops:
+Sign-off of route-15's power and IR gives these static drops:
 
 .. list-table::
    :header-rows: 1
@@ -225,22 +234,22 @@ Sign-off of route-14's power and IR gives these static drops:
      - at 1.25 times
      - worst point (x, y in um)
    * - VDD
-     - 5.33 mV, 0.85%
-     - 6.66 mV, 1.06%
-     - 99.14, 117.45, a clock leaf buffer by tail store 0
+     - 4.93 mV, 0.78%
+     - 6.16 mV, 0.98%
+     - 176.61, 126.63, the output buffer of ``out_tdata[153]`` at the east edge, by tail store 3
    * - VSS
-     - 4.32 mV, 0.69%
-     - 5.40 mV, 0.86%
-     - 148.28, 10.80, the clock root on the south edge
+     - 4.79 mV, 0.76%
+     - 5.99 mV, 0.95%
+     - 99.85, 125.82, the buffer that drives tail store 0's clock pin
 
-On route-14 the block's share is therefore 1.06% per rail at 1.25 times the virus power, the worse of VDD and
-VSS. The top may spend the rest of the 3%, that is 1.94%, on its own drop to the block's M9.
+On route-15 the block's share is therefore 0.98% per rail at 1.25 times the virus power, the worse of VDD and
+VSS. The top may spend the rest of the 3%, that is 2.02%, on its own drop to the block's M9.
 
 The power behind these drops counts the specified 1.5 mW per map bank and 3.0 mW per tail store, 24 mW in
 all, in place of the figures in the macros' own views. Route-8 drew 33.4 mW at SS under the virus, 24.15 mW of
 it in the macros.
 
-Route-14 draws 35.04 mW at SS under the virus, 24.14 mW of it in the macros and 2.48 mW in the clock network.
+Route-15 draws 35.61 mW at SS under the virus, 24.15 mW of it in the macros and 2.65 mW in the clock network.
 
 Clocks and port timing
 ----------------------
@@ -307,11 +316,11 @@ The 530 and 590 ps budgets count from the block's mean clock arrival at its regi
 the ``clk`` pin. The mode constraints name a register clock pin near that mean as the reference of every
 port delay. A top register that talks to the block must therefore see its clock edge about when the block's
 registers do, so the top delivers ``clk`` to the block's pin earlier by the block's insertion delay (about
-250 to 300 ps at SS on route-14, early to late, from the table below). The
-timing models time every port from the edge at the ``clk`` pin with the block's tree inside their arcs, so a
-top that times with them needs no correction by hand.
+255 to 305 ps at SS on route-15, early to late, from the table below). The timing models time every port from
+the edge at the ``clk`` pin with the block's tree inside their arcs, so a top that times with them needs no
+correction by hand.
 
-The block's insertion delay, from the ``clk`` pin with the assumed driver to the sinks, on route-14's
+The block's insertion delay, from the ``clk`` pin with the assumed driver to the sinks, on route-15's
 extracted layout (the project's skew check, early with the 0.95 derate and late with 1.05):
 
 .. list-table::
@@ -324,21 +333,21 @@ extracted layout (the project's skew check, early with the 0.95 derate and late 
      - SRAM clock pins, early and late
      - skew, early and late
    * - SS
-     - 243.7 to 282.5 ps
-     - 285.8 to 325.7 ps
-     - 250.6 to 256.1, 293.0 to 299.5 ps
-     - 248.3 to 267.5, 284.0 to 307.1 ps
-     - 38.9, 41.7 ps
+     - 245.5 to 280.7 ps
+     - 288.5 to 326.0 ps
+     - 256.0 to 261.9, 300.0 to 305.6 ps
+     - 255.4 to 260.5, 290.9 to 300.4 ps
+     - 35.1, 37.4 ps
    * - FF
-     - 144.7 to 161.6 ps
-     - 166.1 to 187.2 ps
-     - 150.0 to 153.1, 173.9 to 178.2 ps
-     - 151.5 to 164.0, 174.4 to 186.8 ps
-     - 19.3, 21.1 ps
+     - 147.8 to 168.9 ps
+     - 170.6 to 194.3 ps
+     - 154.6 to 158.7, 179.5 to 183.9 ps
+     - 151.9 to 163.1, 174.2 to 184.7 ps
+     - 21.2, 23.8 ps
 
-The check counts 14,475 ``clk`` sinks, 12 of them SRAM clock pins, against the 80 ps skew limit. It does
-not measure ``tck``. The clock-tree stage of route-14, before routing and with estimated wires, reported
-``tck`` latencies of 83.0 to 100.2 ps at SS and 44.8 to 54.6 ps at FF, from the earliest early to the latest
+The check counts 18,036 ``clk`` sinks, 12 of them SRAM clock pins, against the 80 ps skew limit. It does
+not measure ``tck``. The clock-tree stage of route-15, before routing and with estimated wires, reported
+``tck`` latencies of 134.2 to 158.2 ps at SS and 75.3 to 92.6 ps at FF, from the earliest early to the latest
 late arrival.
 
 Resets
@@ -378,13 +387,13 @@ Scan
 
 Every ``clk`` register except the two reset synchronizer flops is a scan flop, on 16 chains from
 ``scan_in[i]`` to ``scan_out[i]``. The ``tck`` registers of the TAP are not scanned and are tested through the
-TAP. The floorplan check on route-14's placed layout counted 14,461 flops on chains, 901 to 904 a chain. The
-chains are stitched by placement, so their order changes with each layout, and the final netlist is the
+TAP. The floorplan check on route-15's placed layout counted 18,022 flops on chains, 1,117 to 1,127 a chain.
+The chains are stitched by placement, so their order changes with each layout, and the final netlist is the
 reference for pattern generation.
 
 The ``SDFHx1`` scan flops have only an inverted output, so data inverts at every flop along a chain. The
 polarity from ``scan_in`` to ``scan_out`` follows from the count of flops and inverters in each chain. The scan
-check traced route-14's final netlist as follows:
+check traced route-15's final netlist as follows:
 
 .. list-table::
    :header-rows: 1
@@ -393,14 +402,14 @@ check traced route-14's final netlist as follows:
      - flops
      - ``scan_out`` against ``scan_in``
    * - 0 to 14
-     - 904 each
-     - true
+     - 1,127 each
+     - inverted
    * - 15
-     - 901
+     - 1,117
      - inverted
 
 To shift, hold ``test_mode`` and ``scan_en`` high and ``rst_n`` high, and clock ``clk`` at 100 MHz. ``scan_en``
-also holds every clock gate open through its test enable. One load of 904 bits takes 9.04 us. For capture
+also holds every clock gate open through its test enable. One load of 1,127 bits takes 11.27 us. For capture
 ``scan_en`` goes low with ``test_mode`` still high.
 
 The project's scan check (``make scan-shift``) simulates the final netlist in four states from an unknown
@@ -410,7 +419,7 @@ the netlist, and a chain passes when the simulated delay and polarity equal the 
 within the limit. Every scan flop must be on a chain. Sign-off does not run this check, and ``make signoff``
 runs it ahead of the sign-off command.
 
-On route-14 the scan check passed through all 16 chains (``SCAN SHIFT PASS: 16 chains``).
+On route-15 the scan check passed through all 16 chains (``SCAN SHIFT PASS: 16 chains``).
 
 Memory BIST
 -----------
@@ -492,14 +501,14 @@ through the TAP. Timing of the march is left to sign-off's timing in the ``mbist
 behavioural models. Sign-off's own gate-level simulation also runs the testbench's BIST test on the final
 netlist.
 
-On route-14 both final-netlist runs passed: with good memories the sequence read done and pass, and with
+On route-15 both final-netlist runs passed: with good memories the sequence read done and pass, and with
 map bank 6, address 181, bit 19 stuck at 0 it read status ``0x56AC080C`` (done, fail, memory 6, address 181,
 element 2), as the sequence generated for that fault expects.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from route-14's final database, its extraction and its GDS, into
+``make views`` builds every view from route-15's final database, its extraction and its GDS, into
 ``build/views``, and then reads them back as a top would.
 
 .. list-table::
@@ -520,7 +529,7 @@ Hand-off views
        chains and the 12 SRAM instances.
    * - abstract
      - ``merge_join.lef``
-     - The final database. Outline 171.396 x 205.2 um, the signal pins of the table above, ``VDD`` and ``VSS``
+     - The final database. Outline 179.01 x 213.84 um, the signal pins of the table above, ``VDD`` and ``VSS``
        on M9, and obstructions on M1 to M8 and the implant layers over the whole block.
    * - timing models
      - ``merge_join_SS.lib``, ``merge_join_FF.lib``
@@ -543,8 +552,8 @@ corner. A top that times the ``shift`` or ``mbist`` mode through the block uses 
 that mode's constraints, since the models cover the functional mode alone. The kit's SRAM views are typical
 only, so the macro timing in every view, and the macro power behind the IR figures, are estimates.
 
-On route-14 the views read-back passed: 30 ports (1,346 bits) agree in the netlist, the abstract, the GDS
-and both models, and in 96 comparisons the models' port timing is within 1.5 ps of the block's own at SS and
+On route-15 the views read-back passed: 30 ports (1,346 bits) agree in the netlist, the abstract, the GDS
+and both models, and in 96 comparisons the models' port timing is within 2.3 ps of the block's own at SS and
 FF (margin 5 ps).
 
 What was not checked
@@ -554,8 +563,8 @@ What was not checked
   library's and traces metal and vias to every pin, supplies included, for opens, shorts, ports and well taps.
   No device is extracted and nothing is compared at transistor level. The SRAMs are black boxes, traced to
   their pins alone.
-- DRC runs the flow's KLayout deck on a sample of windows (76 of 378 on route-14), and markers of rules that
-  stock blocks also break are counted, not judged (62,741 on route-14). ASAP7 has no antenna rules, so no
+- DRC runs the flow's KLayout deck on a sample of windows (80 of 396 on route-15), and markers of rules that
+  stock blocks also break are counted, not judged (65,458 on route-15). ASAP7 has no antenna rules, so no
   antenna check applies.
 - SRAM timing rests on typical-only views derated by 10% at SS and FF, so the macro paths and the hold at the
   SRAM inputs are estimates.
@@ -571,8 +580,7 @@ What was not checked
   functional mode covers it.
 - The netlist simulations of scan and BIST run without timing. No simulation with back-annotated delays was
   made.
-- Two targets are open on the sign-off pending list. The latency run misses in three joins (a mix of
-  1 x 1, 1 x n and n x 1 keys at 3.330 pairs a cycle against 3.9, back-to-back keys of three left and three
-  right tuples with 7 pairs 13 cycles after their slot, and one random join with 12 pairs 13 cycles after
-  their slot). The die is 35,170 um2 against the goal of 33,400 um2.
+- One target is open on the sign-off pending list. The die is 38,280 um2 against the goal of 35,200 um2, the
+  53% outline of route-14's netlist. The record queue's 3,654 flip-flops, with their clock gates and read
+  multiplexer, account for the growth.
 - Nothing has been made in silicon.

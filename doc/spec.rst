@@ -72,7 +72,7 @@ need 48 entries for one more tuple. The latency run measures each alignment (``R
 each lane, with the view two tuples behind, alone and behind a 1 x ``RUN_DEPTH`` key): it passed at 24 and 25
 and missed at 26 and 28 (14 and 16 cycles after the slot). With the record queue the netlist is above the
 requirements' estimate of 47,000 cells at any depth, so the count does not argue for the top of the range.
-The planned size is corrected accordingly: the block is about 59,000 cells at synthesis and 72,000 after
+The planned size is corrected accordingly: the block is about 58,000 cells at synthesis and 71,000 after
 layout (the closing route's record gives the figures).
 
 Four rules keep wide and mixed keys at four pairs a cycle. The run record "Wide-key latency: four attempts"
@@ -469,13 +469,13 @@ Core size
    * - item
      - value
    * - standard cells with scan, as the floorplan counts them (route-15)
-     - 10,852 um2
+     - 10,875 um2
    * - macros (8 x 375.1 + 4 x 1,404.5)
      - 8,618 um2
    * - core, 1.2 tall to 1 wide, at 53% utilization
-     - 174.6 um wide, 209.5 um tall (36,577 um2, 53.2%)
+     - 174.7 um wide, 209.5 um tall (36,600 um2, 53.3%)
    * - die, with a margin of 2.16 um
-     - 178.9 x 213.8 um (38,256 um2)
+     - 179.0 x 213.8 um (38,280 um2)
 
 The die is over the specification's goal of 35,200 um2, which is the 53% outline of route-14's netlist. The
 record queue's 3,654 flip-flops and their clock gates and read multiplexer account for the growth; the

@@ -279,7 +279,7 @@ review of the attempt found five more faults in the text and one in the RTL (des
 row V1 added the run-depth probes to the latency run.
 
 The queue holds six records of 609 bits (four ranked pairs of 128 bits, the count, the end flag and a run record
-of 93 bits), 3,654 flip-flops, with a clock gate for each entry. Synthesis of the landed RTL gives 58,060 cells
+of 93 bits), 3,654 flip-flops, with a clock gate for each entry. Synthesis of the landed RTL gives 58,428 cells
 and 18,142 flip-flops, against 51,408 and 14,581 for route-14, and the pair emitter now holds 4,273 of the
 flip-flops. The closing route's record gives the placed area and the die.
 

@@ -163,3 +163,36 @@ Cells count every instance but the macros and fill, taps and port buffers includ
      - 56.5%
      - 67,653
      - ``route_13.rst``
+   * - route-15a
+     - commit ba87ca2, fourth latency attempt
+     - GDS, sign-off of timing, electrical, power, IR and routing
+     - +32.7 (sign-off), +25.9 (flow)
+     - 0
+     - +7.3 (sign-off), +9.8 (flow)
+     - 1
+     - 0
+     - 56.5%
+     - 78,627
+     - ``route_15.rst``
+   * - route-15b
+     - ba87ca2 with the carry's block rule
+     - GDS, sign-off of timing, electrical, power, IR and routing
+     - +49.0 (sign-off), +33.2 (flow)
+     - 0
+     - +7.8 (sign-off), +9.9 (flow)
+     - not kept
+     - 0
+     - 57.0%
+     - 77,047
+     - ``route_15.rst``
+   * - route-15
+     - commit 11aec52, fourth latency attempt
+     - GDS, whole sign-off
+     - +35.3 (sign-off), +25.1 (flow)
+     - 0
+     - +7.7 (sign-off), +10.0 (flow)
+     - 2
+     - 0
+     - 56.9%
+     - 77,491
+     - ``route_15.rst``

@@ -2,17 +2,17 @@ name,figure,value
 merge_join,bench_max_pair_latency_cycles,9
 merge_join,bench_pairs_per_cycle,3.9159
 merge_join,bench_pairs_per_cycle_with_turnaround,3.9103
-merge_join,bench_virus_cycles,9886
-merge_join,cell_area_um2,10149.8
-merge_join,core_area_um2,33562.2
-merge_join,die_area_um2,35170.5
-merge_join,excepted_endpoints,1466
+merge_join,bench_virus_cycles,9541
+merge_join,cell_area_um2,12029.9
+merge_join,core_area_um2,36601
+merge_join,die_area_um2,38279.5
+merge_join,excepted_endpoints,1492
 merge_join,exceptions,15
-merge_join,hold_slack_ns,0.006567
+merge_join,hold_slack_ns,0.007683
 merge_join,max_delays_ns,31.176
 merge_join,period_ns,1.176
-merge_join,power_mw,35.0373
-merge_join,setup_slack_ns,0.076884
-merge_join,synth_cells,51396
-merge_join,timed_endpoints,92197
-merge_join,wire_length_um,613288
+merge_join,power_mw,35.6105
+merge_join,setup_slack_ns,0.035337
+merge_join,synth_cells,58416
+merge_join,timed_endpoints,113572
+merge_join,wire_length_um,671092
