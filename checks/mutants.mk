@@ -5,8 +5,10 @@
 # RTL is not compared with the unchanged RTL directly, because the equivalence check reads word-level cells on
 # the reference side only.
 MUTANT_DIR := build/mutant_proofs
-# record_left_run is proved by induction below, since register pairing cannot relate its two designs.
-MUTANT_NAMES := $(filter-out record_left_run,$(basename $(notdir $(wildcard checks/mutants/*.patch))))
+# The induction proofs below take their own mutants: record_left_run, because register pairing cannot relate its
+# two designs, and mask_block_lane0, which is proved on merge_core alone without a synthesis run.
+INDUCTION_MUTANTS := record_left_run mask_block_lane0
+MUTANT_NAMES := $(filter-out $(INDUCTION_MUTANTS),$(basename $(notdir $(wildcard checks/mutants/*.patch))))
 
 .PHONY: mutant-proofs
 
@@ -61,9 +63,9 @@ $(foreach name,$(MUTANT_NAMES),$(eval $(call mutant_rules,$(name))))
 # A mutant that changes registers only in states that no output shows is proved by k-induction with SymbiYosys.
 # checks/mutants/NAME_miter.sv holds merge_core and a copy with the patch applied and the module renamed, each
 # with its own exception queue, under shared free inputs, together with the invariants that close the induction.
-# Only sby's PASS line passes. The negative case tests/cases/record_left_run_merge.patch changes the left code of
-# records that are sent, and must end in FAIL with a counterexample.
-INDUCTION_MUTANTS := record_left_run
+# Only sby's PASS line passes. Each proof has a negative case that must end in FAIL with a counterexample:
+# tests/cases/record_left_run_merge.patch changes the left code of records that are sent, and
+# tests/cases/mask_block_lane1.patch stops the carry of right lane 1, which the lane 0 proof must see.
 INDUCTION_RTL := rtl/merge_join_pkg.sv rtl/clock_gate.sv rtl/merge_core.sv rtl/exception_queue.sv
 # sby stops a proof itself after the timeout of its .sby file and reports TIMEOUT. This limit ends a run that hangs.
 INDUCTION_LIMIT_S := 1500
@@ -73,7 +75,8 @@ INDUCTION_RUN_DEPTH = $(shell sed -n 's/^ *parameter int RUN_DEPTH = \([0-9][0-9
 .PHONY: mutant-induction mutant-induction-negative
 
 mutant-induction: $(foreach name,$(INDUCTION_MUTANTS),$(MUTANT_DIR)/$(name)_induction/pass)
-mutant-induction-negative: $(MUTANT_DIR)/record_left_run_merge_induction/fail
+mutant-induction-negative: $(MUTANT_DIR)/record_left_run_merge_induction/fail \
+	$(MUTANT_DIR)/mask_block_lane1_induction/fail
 
 # $(call induction_rules,FOLDER,PATCH,PROOF,STATUS,RESULT): the proof PROOF (checks/mutants/PROOF.sby and
 # PROOF_miter.sv) on the mutant of PATCH, which writes FOLDER/RESULT when sby ends in STATUS (PASS or FAIL)
@@ -111,5 +114,6 @@ endef
 
 $(foreach name,$(INDUCTION_MUTANTS),$(eval $(call induction_rules,$(name)_induction,checks/mutants/$(name).patch,$(name),PASS,pass)))
 $(eval $(call induction_rules,record_left_run_merge_induction,tests/cases/record_left_run_merge.patch,record_left_run,FAIL,fail))
+$(eval $(call induction_rules,mask_block_lane1_induction,tests/cases/mask_block_lane1.patch,mask_block_lane0,FAIL,fail))
 
 SIGNOFF_CHECKS += mutant-proofs mutant-induction mutant-induction-negative
