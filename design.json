@@ -63,6 +63,7 @@
       "+test=virus",
       "+test=cases",
       "+test=latency",
+      "+test=slow_mixes",
       "+test=random +seed=36 +disorder=4",
       "+test=random +seed=2 +seeds=12 +joins=6 +disorder=12",
       "+test=reset",

@@ -11,7 +11,8 @@ to V5 come from the review of the fourth latency attempt (run depth from the bud
 carried remainder, the first record at the end of collection and run starts at lane 2), which was read against
 the requirements and the specification before the RTL was written into the repository. Its rules had been
 measured on a scratch copy first (the run record "Wide-key latency: four attempts"). Runs named ``+test=...``
-are testbench runs. The others are layout and sign-off runs.
+are testbench runs. The others are layout and sign-off runs. Rows W1 and W2 are faults that probes of the
+route-15 RTL found while tests were written for the mutant check, and no review of a plan precedes them.
 
 .. list-table::
    :header-rows: 1
@@ -304,6 +305,28 @@ are testbench runs. The others are layout and sign-off runs.
        with the left stream in order. The RTL had this fault: the directed join failed the bench's source check
        ("no left tuple of the join with its key") before the fix and passes after it.
      - ``+test=random`` (directed join "carried split with a foreign left lane")
+   * - _`W1`
+     - Keys without left tuples (0 x 3 right tuples) alternating with 5 x 3 keys, 28 keys, both streams full.
+       The merge stage spends four cycles a pair of keys (collection, first record, two RUN records, and the
+       run-end start blocked by the next pairless right tuples) against 3.75 for the output, so both streams
+       are held off. The keys of the streams' last beats are not excused and wait behind the queued work, and
+       four pairs leave 13 cycles after their slot. Shapes 0 x 4 with 3 x 3, 0 x 7 with 5 x 3 and 0 x 14 with
+       3 x 8 miss the same way.
+     - serious
+     - None in this release. Three merge rules (run-end start past pairless right lanes, the consume chain
+       through a carried lane, a first RUN record behind consumed lanes) fix most shapes but not 0 x 7 with
+       5 x 3 or 0 x 14 with 3 x 8 (run record "Wide-key latency: four attempts", attempt 5). A full fix needs
+       pairless right tuples to pass faster than four a cycle, a run record for two right tuples, or a right
+       queue that admits a beat only while the work ahead of it can clear within the bound.
+     - ``+test=slow_mixes`` (listed miss)
+   * - _`W2`
+     - Back-to-back 3 x 1 keys, and 1 x 1 keys alternating with 2 x 1 keys: 3.000 pairs a cycle. Three 1 x 1
+       keys then a 2 x 1 or a 4 x 1 key, repeated: 3.750 and 3.500. The key of two to four left tuples waits at
+       left lanes 3 and 4 until it reaches lane 2, or takes the run path, and the specification's 3.9 pairs a
+       cycle for keys of many left tuples and one right tuple does not say how many.
+     - moderate
+     - None in this release. The latency bound holds in these joins (9 cycles at most).
+     - ``+test=slow_mixes`` (listed miss)
 
 The review of the fourth attempt also raised five minor points, all corrected in the text: a carry is made in
 MERGE only and never in a cycle that could start a run; the COLLECT next-run start still takes a key of two

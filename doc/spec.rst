@@ -377,8 +377,13 @@ a unit that holds an input off delays the due cycles too. The rate of keys of on
 of back-to-back keys of many left tuples and one right tuple, and of their mix, is therefore a figure of its
 own: at least 3.9 pairs a cycle between the first and the last pair beat of a join, as for one-to-one keys.
 The latency run holds its other long joins to the same figure: back-to-back 3 x 3 and 4 x 2 keys, alternating
-7 x 1 and 2 x 8 keys, 1 x 1, 1 x 1 and 5 x 2 keys repeated, and 1 x 1 and 2 x 2 keys repeated (4.000, 4.000,
-3.988, 3.956 and 4.000 pairs a cycle at route-15).
+7 x 1 and 2 x 8 keys, 1 x 1, 1 x 1 and 5 x 2 keys repeated, 1 x 1 and 2 x 2 keys repeated (4.000, 4.000,
+3.988, 3.956 and 4.000 pairs a cycle at route-15), and groups of 1 x 2, 1 x 1, 2 x 1, three 1 x 1 keys and a
+right tuple without a partner, whose 2 x 1 key is carried from right lane 3 (3.972 on the RTL of route-15).
+Keys of two to four left tuples and one right tuple, back to back or between one-to-one keys, run at 3.0 to
+3.75 pairs a cycle on that RTL, and joins that alternate keys without left tuples with keys of several left and
+right tuples leave pairs 13 cycles after their slot. Both are listed misses of the run ``+test=slow_mixes``
+(design review rows W1 and W2).
 
 The second condition matters where the key ranges of the two streams advance at different rates. One stream
 then backs up in its queue, and a tuple that enters behind that backlog waits for up to five left beats or

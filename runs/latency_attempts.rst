@@ -292,3 +292,130 @@ The run with all four rules, on the repository's RTL (commit of route-15)::
     latency join 1x1, 1x1 and 5x2, repeated: 90 keys, 360 pairs expected, 360 seen, timed, 0 late, longest 9 cycles after the slot, 3.956 pairs a cycle
     latency: 30 joins timed, 0 not timed, 2853 pairs excused by a held stream, longest 12 cycles after the slot
     BENCH PASS
+
+Backlog at the end of a stream
+------------------------------
+
+A probe made for a mutant survivor found joins that miss the bound by one cycle on the RTL of route-15. Each
+alternates a key without left tuples (right codes that map to a left code the left stream does not hold) with
+a key of several left and right tuples. The specification gives these shapes no rate, but the bound after the
+slot holds for every pair of mapped codes. The run ``+test=slow_mixes`` holds four of them, with the rate
+misses of design review row W2, and is a listed miss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - join (key shapes, left x right, alternating)
+     - keys
+     - pairs late
+     - longest after the slot
+     - pairs a cycle
+   * - 0x14 and 3x8
+     - 6
+     - 24 of 72
+     - 13
+     - 3.000
+   * - 0x3 and 5x3
+     - 28
+     - 4 of 210
+     - 13
+     - 3.750
+   * - 0x4 and 3x3
+     - 60
+     - 7 of 270
+     - 13
+     - 3.000
+   * - 0x7 and 5x3
+     - 28
+     - 4 of 210
+     - 13
+     - 3.750
+
+In the 0x3 and 5x3 join the merge stage spends four cycles on each pair of keys, and the output needs 3.75:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - mode
+     - work
+     - records
+   * - 1
+     - MERGE
+     - a run of the 5x3 key starts at left lane 0, and the right tuples of the key before it cannot be taken
+       while it is collected
+     - none
+   * - 2
+     - COLLECT
+     - the fifth left tuple is taken and collection ends with the first right tuple
+     - first record, 5 pairs
+   * - 3
+     - RUN
+     - second right tuple
+     - 5 pairs
+   * - 4
+     - RUN
+     - the third right tuple frees the run, and the three tuples of the next key without left tuples are taken;
+       the run-end start is blocked, because the right lane after the run's last tuple is below the left head
+     - 5 pairs
+
+So output beats go 4, 4, 4 and 3 pairs a key, and both streams are held off. Pairs whose later tuple's stream
+was held are excused and counted as due 12 cycles before their exit, so those ahead of the last keys leave
+exactly at the bound. The last keys enter with the streams' last beats, are not excused, and wait behind the
+queued work, which drains a quarter of a cycle a key slower than the slot rule's four pairs a cycle. The other
+joins lose their cycle elsewhere: with a carried split lane the pair budget still counts every pair of that
+lane, so right lanes behind it without pairs take a cycle of their own (0x4 and 3x3), and seven or fourteen
+pairless right tuples beside one run record a cycle need more cycles than the output (0x7 and 5x3, 0x14 and
+3x8). Sweeps of shapes with 60 keys (an absent key of 1 to 8 right tuples, then keys of 2 to 10 left and 2 to
+6 right tuples) gave 12 misses in 360 joins, and joins of 8 keys 29 or more in 1,200, all at 13 cycles.
+
+Attempt 5: three merge rules, measured and not landed
+-----------------------------------------------------
+
+Three changes to the merge stage were measured on a copy of the RTL:
+
+- the run-end start also goes when the right lanes after the run's last tuple are below the new run's key,
+  since those lanes have no left partner and the run's tail takes them in that cycle
+- the consume chain passes a carried split lane, so lanes after it without pairs go in the same cycle
+- in RUN mode, when lanes below the run's key are consumed, the first of several run-key tuples behind them
+  gets its record in the same cycle
+
+.. list-table::
+   :header-rows: 1
+
+   * - join (60 keys unless given)
+     - route-15 RTL: longest, pairs a cycle
+     - attempt 5
+   * - 0x3 and 5x3, 28 keys
+     - 13, 3.750
+     - 9, 3.962
+   * - 0x4 and 3x3
+     - 13, 3.000
+     - 8, 3.971
+   * - 0x5 and 3x4
+     - 13, 3.429
+     - 9, 3.956
+   * - 0x7 and 5x3
+     - 13, 3.750
+     - 13, 3.750
+   * - 0x8 and 4x4
+     - 13, 3.221
+     - 8, 4.000
+   * - 0x14 and 3x8, 6 keys
+     - 13, 3.000
+     - 13
+   * - sweep of 360 joins (above)
+     - 12 misses
+     - 2 misses
+   * - joins of 8 keys, 1,200
+     - 29 or more misses
+     - 8 misses
+
+Every other bench run passed with the same figures (latency run worst 12, mix 3.935), synthesis gave 304
+cells fewer, the induction proof of the mutant record and the netlist equivalence passed. It was not landed:
+the run ``+test=slow_mixes`` still fails (0x7 and 5x3, 0x14 and 3x8), a new miss appeared (0x14 and 4x7 at 8 keys, 12 to 13
+cycles), and it was not taken through layout. A fix of the whole family needs the merge stage to pass pairless
+right tuples faster than four a cycle (for example dropping queued right beats that lie wholly below the left
+head) or a run record that pairs two right tuples, which change the match register, the record queue and the
+packer. A right queue that accepts a beat only while the work ahead of it can clear within the bound is the
+other way. Each is an architecture change.
