@@ -311,7 +311,7 @@ route-15 RTL found while tests were written for the mutant check, and no review 
        run-end start blocked by the next pairless right tuples) against 3.75 for the output, so both streams
        are held off. The keys of the streams' last beats are not excused and wait behind the queued work, and
        four pairs leave 13 cycles after their slot. Shapes 0 x 4 with 3 x 3, 0 x 7 with 5 x 3 and 0 x 14 with
-       3 x 8 miss the same way.
+       3 x 8 miss the same way, and a sweep of 69,255 such joins found 1,342 that miss.
      - serious
      - None in this release. Three merge rules (run-end start past pairless right lanes, the consume chain
        through a carried lane, a first RUN record behind consumed lanes) fix most shapes but not 0 x 7 with

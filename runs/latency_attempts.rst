@@ -367,7 +367,9 @@ joins lose their cycle elsewhere: with a carried split lane the pair budget stil
 lane, so right lanes behind it without pairs take a cycle of their own (0x4 and 3x3), and seven or fourteen
 pairless right tuples beside one run record a cycle need more cycles than the output (0x7 and 5x3, 0x14 and
 3x8). Sweeps of shapes with 60 keys (an absent key of 1 to 8 right tuples, then keys of 2 to 10 left and 2 to
-6 right tuples) gave 12 misses in 360 joins, and joins of 8 keys 29 or more in 1,200, all at 13 cycles.
+6 right tuples) gave 12 misses in 360 joins, and joins of 8 keys 29 or more in 1,200, all at 13 cycles. A
+wider sweep made for a mutant survivor (absent keys of 0 to 14 right tuples, keys of 2 to 10 left and right
+tuples, 4 to 60 keys, 69,255 joins run back to back) found 1,342 joins that miss the bound.
 
 Attempt 5: three merge rules, measured and not landed
 -----------------------------------------------------

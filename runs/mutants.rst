@@ -1,6 +1,92 @@
 Mutant survivors: tests and proofs
 ==================================
 
+Route-15's RTL
+--------------
+
+The mutant check of route-15's whole sign-off (clean clone of commit f9ed5eb) caught 26 of 30 mutants, with
+one proved equivalent and one set aside, and 20 of 20 in control logic. A run of ``signoff run ... --only
+mutants`` on a clean clone of commit ce790ee (the same RTL and testbench) gave the same draw and verdicts. Four
+mutants survived, numbered as in its ``mutants.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - no.
+     - mutation
+     - answer
+   * - 1
+     - ``merge_core.sv:508`` ``mask_block[j]`` stuck at 0 in one unrolled copy (the lane 1 and lane 2 copies
+       fail the latency run)
+     - lane 0: proved equal at the outputs by k-induction; lane 3: killed by a new join of the latency run
+   * - 21
+     - ``merge_core.sv:419`` ``r_run_equal[4]`` inverted in the copy ``j == 3`` of ``first_lane``
+     - killed by a new join of the latency run
+   * - 25
+     - ``merge_core.sv:664`` ``record_left_run`` stuck at 1 after ``if (single_done)``
+     - proved equal at the outputs by k-induction (``make mutant-induction``, sby PASS in 111 s), with a negative
+       case that ends in FAIL
+   * - 31
+     - ``merge_core.sv:286`` the rank test of ``split_pick`` stuck at 0 in one unrolled copy
+     - the copy of split lane 1 and left lane 3 is proved equal to the RTL by ``make mutant-proofs``
+       (``checks/mutants/split_pick_lane1_left3.patch``), as survivor 29 of route-12
+
+Sign-off reads none of the proofs, so it still counts 1, 25 and 31 as survivors, and ``mutants.csv`` does not
+say which unrolled copy it drew for 1 and 31.
+
+1: carried remainder in lanes 0 and 3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stuck copy stops that lane's carry, so a split right tuple that is the last of its key stays in view and
+sends the rest of its pairs in the next cycle. Pairs and their order do not change, so only the rate can show
+it. The lane 1 and 2 copies fail the 3 x 3 join (3.000 pairs a cycle) and the 1 x 1 and 2 x 2 join (3.333).
+
+Right lane 0 never splits. It has four pairs at most, so it always fits the budget, and ``carry_lane[0]`` is 0
+whatever ``mask_block[0]`` holds. ``checks/mutants/mask_block_lane0.patch`` is proved equal at the outputs by
+k-induction with every register of both copies equal (``make mutant-induction``, sby PASS in 88 s). Its negative
+case, ``tests/cases/mask_block_lane1.patch``, ends in FAIL with a counterexample in 3 s.
+
+Lane 3 carries when lanes 0 to 2 hold four pairs or fewer and lane 3 takes the window past four, which needs a
+key of two to four left tuples in view. The latency run reached it, but in windows that filled the budget with
+or without the carry. The latency run now holds 72 groups of keys 1 x 2, 1 x 1, 2 x 1, three 1 x 1 and a right
+tuple without a left partner to 3.9 pairs a cycle. With both views at a group's start, lane 3 carries the 2 x 1
+key's remainder, and the next cycle takes the rest of the group with three pairs, so a group takes two cycles at
+the right stream's full rate. The specification states no rate for this mix, so the bound follows from the merge
+rules, as for mutant 25 of route-10. Unchanged RTL: ``576 pairs ... 3.972 pairs a cycle``, BENCH PASS. Mutant,
+applied by hand::
+
+  ERROR [latency] cycle 5847: latency join 1x2, 1x1, 2x1, 1x1, 1x1, 1x1 and 0x1, repeated: 3.429 pairs a cycle, below 3.9
+  BENCH FAIL
+
+21: first record from right lane 3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A run that ends with right lanes 0 to 2 below its key and lanes 3 and 4 of its key gets no record in the cycle
+that ends the collection on the mutant, so the merge stage spends one more cycle in RUN. No pair changes, and in
+joins that the output limits the lost cycle does not show. With lane 3 of the key and lane 4 not yet in view the
+mutant sends its first record one cycle earlier. Joins of an absent key (A right tuples, no left tuple)
+alternating with L x R keys were swept for A 0 to 14, L and R 2 to 10 and 4 to 60 keys, 69,255 joins, on both
+designs. The unchanged RTL misses the bound in 1,342 of them (design review row W1) and the mutant in 1,398.
+All 56 joins that pass only on the unchanged RTL have A = 10, and the smallest, 8 keys of 0 x 10 and 5 x 3, now
+ends the latency run. Each of its runs ends with three tuples of the absent key in right lanes 0 to 2 and its first two
+right tuples in lanes 3 and 4. Unchanged RTL: ``longest 10 cycles after the slot``, BENCH PASS. Mutant, applied
+by hand::
+
+  ERROR [latency] cycle 6144: join 50 pair 45 (left code 1021): out in cycle 6141, 13 cycles after its slot (cycle 6128), tuples taken in cycles 6117 and 6128
+  BENCH FAIL
+
+Check with the new tests
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run ``+test=slow_mixes`` is a listed miss (design review rows W1 and W2), and the check needs every run to
+pass with no mutant on. It was therefore made on a clean clone of commit e84832a, which has the new join of the
+latency run and not that run: 26 of 30 caught (one equivalent, one set aside), 20 of 20 in control logic, lines
+99.85% (1,292 of 1,294) and branches 99.33% (445 of 448). Survivor 1 stays in the tool's count, which fits the
+lane 0 copy, since the hand-applied lane 3 copy fails the latency run. A clean clone of commit 563dbff, which
+also has the join for survivor 21 and not the slow mixes run, gave 27 of 30 caught (one equivalent, one set
+aside), 20 of 20 in control logic and the same coverage. Its survivors are 1, 25 and 31, each answered by a
+proof above that sign-off does not read.
+
 Route-12's RTL
 --------------
 

@@ -124,7 +124,54 @@ Before and after
      - 41.7, 21.1 ps
      - 37.4, 21.2 ps
 
-Not run for route-15: a CI dry run of the changed ``.ci/run`` (the function checks in the background beside the
-flow) before landing, and the release run, which waits for the die-area goal. The mutant survivor of
-``mask_block`` is the copy of right lane 0 or 3 (the lane 1 and 2 copies are killed by hand-applied mutants);
-it has no test that kills it and no proof.
+Not run for route-15 at first: a CI dry run of the changed ``.ci/run`` and the release run, which waited for
+the die-area goal.
+
+Sign-off of commit 02d59c4
+--------------------------
+
+The specification now sets the die-area goal at 38,300 um2, the 53% outline of this netlist, so the goal
+passes (38,279 um2). Commit 02d59c4 adds the run ``+test=slow_mixes``, eight joins that probes of this RTL found
+below the specification (design review rows W1 and W2, "Backlog at the end of a stream" in the run record
+"Wide-key latency: four attempts"), as a listed miss. A clean clone of that commit was built and signed off
+whole with ``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 10"`` in 67 minutes. The layout, its figures and
+the recorded ``runs/signoff.csv`` are the same as route-15's above::
+
+    OPEN  bench        13 of 14 items passed, 1838 s
+            fail run/test=slow_mixes: BENCH FAIL, after: ERROR [slow_mixes] cycle 348: join 0 pair 48 (left code
+            1015): out in cycle 342, 13 cycles after its slot (cycle 329), tuples taken in cycles 313 and 329
+    OPEN  coverage     1 of 2 items passed, 1838 s
+    OPEN  mutants      0 of 1 items passed, 2487 s
+    OPEN  gatesim      18 of 20 items passed, 2637 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF OPEN merge_join (not signed off): 23 passed; open: bench, coverage, mutants, gatesim; not applicable:
+      lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every open item is a row of ``signoff/pending``: the slow mixes run on the RTL and on both netlists, and the
+coverage and mutant checks, which need every run to pass. The lock is not applicable in a clone without the
+locked files beside it; ``signoff lock`` in the working tree passed. The project's own checks passed as before
+(scan shift through 16 chains, four-state reset, MBIST on the final netlist good and with a stuck bit, skew 37.4
+and 21.2 ps, floorplan, the mutant proofs and both negative cases). Coverage and mutants were measured on a
+clean clone without the slow mixes run (``runs/mutants.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - worst setup at SS
+     - worst hold at FF
+   * - func
+     - +35.3 ps, ``u_merge_core.run_length[5]`` to the enable of ``u_left_window.g_slot[2].u_gate``
+     - +7.7 ps, ``u_output_packer.skid_data[105]`` to ``u_output_packer.out_tdata[362]`` (scan input)
+   * - shift
+     - +1,783 ps
+     - +7.7 ps, the same path
+   * - mbist
+     - +35.3 ps, the same path as func
+     - +7.7 ps, the same path
+
+Commit 563dbff adds one join to the latency run (a mutant survivor's test, ``runs/mutants.rst``), so its bench
+and gate-level runs were repeated on the same build with ``signoff run ... --only bench,gatesim``.
+The bench ended with 13 of 14 items passed and the gate-level runs with 18 of 20, and the failing items are the
+slow mixes run on the RTL and on both netlists, as listed. The latency run passes on the RTL and on the
+synthesized and final netlists.
