@@ -484,12 +484,14 @@ Core size
 
 The die-area goal is 38,300 um2, the 53% outline of this netlist. It was 35,200 um2, the outline of
 route-14's netlist, before the record queue's 3,654 flip-flops with their clock gates and read multiplexer
-were added. The macro rows below are placed from the core's edges and still fit.
+were added.
 
 Macro rows
 ~~~~~~~~~~
 
-The data flow runs west to east, with the map lookup at the bottom and the tails at the top.
+The data flow runs west to east, with the map lookup at the bottom and the tails at the top. The
+floorplan script places the rows from the core's edges, so the coordinates follow the die. Those below are
+route-15's, read from its final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -500,17 +502,17 @@ The data flow runs west to east, with the map lookup at the bottom and the tails
      - y (um)
      - arrangement
    * - map banks 0 to 7, south edge
-     - 20.0 to 123.4
-     - 0 to 42
-     - four facing pairs, 25.86 um each
+     - 43.7 to 148.7
+     - 2.2 to 44.2
+     - four facing pairs, 25.85 um each
    * - compare band
-     - 0 to 150
-     - 42 to 96
+     - 0 to 179.0
+     - 44.2 to 127.7
      - windows, merge core, prefix compare
    * - tail stores, north edge
-     - 60.0 to 142.9
-     - 96 to 180
-     - two facing pairs, 41.44 um each
+     - 87.5 to 170.8
+     - 127.7 to 211.7
+     - two facing pairs, 41.43 um each
 
 - In each pair the western macro is mirrored (MY) and the eastern one is not (R0), so both pin edges face a
   common 8 um channel. The channel also holds the hold buffers of both macros' inputs. Macros keep R0 or MY,
