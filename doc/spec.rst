@@ -75,7 +75,7 @@ requirements' estimate of 47,000 cells at any depth, so the count does not argue
 The planned size is corrected accordingly: the block is about 58,000 cells at synthesis and 71,000 after
 layout (the closing route's record gives the figures).
 
-Four rules keep wide and mixed keys at four pairs a cycle. The run record "Wide-key latency: four attempts"
+Four rules keep wide and mixed keys at four pairs a cycle. The run record "Wide-key latency attempts"
 gives each one's figures alone and together.
 
 - Record queue. Behind the pair select register a queue holds six ranked records, so the merge stage goes on
@@ -93,12 +93,49 @@ gives each one's figures alone and together.
 - First record at the end of collection. A complete run whose first right tuple is in view with a second one
   behind it gets that tuple's record in the cycle that ends the collection, and the rest follow in RUN, one a
   cycle. Before, that cycle made no record.
-- Runs start from lanes 0 to 2. A key that fills lanes 2 to 4 starts a run at once. Keys of 1 x 1, 1 x 1 and
-  5 x 2, repeated, then take three cycles a group, not five.
+- Runs start from lanes 0 to 2 (and from lane 3 under the sixth attempt's rule below). A key that fills
+  lanes 2 to 4 starts a run at once. Keys of 1 x 1, 1 x 1 and 5 x 2, repeated, then take three cycles a
+  group, not five.
+
+The sixth attempt adds five rules, and keeps the three of the fifth, so that the merge stage keeps the output's
+pace where keys without left tuples alternate with keys of several left and right tuples, and for keys of a
+few left tuples and one right tuple (design review rows W1 and W2). The run record "Wide-key latency
+attempts" gives their figures, alone and together, in section Attempt 6.
+
+- Pairless right beats are dropped. A mapped right tuple has no left partner, now or later, when the left
+  stream is in order, its key is below the lookahead ``Lq`` (or the left stream's last tuple is in view), it
+  equals no valid left lane in view, and it is not the key of a run held in COLLECT or RUN. Each cycle the
+  merge stage judges the right queue's beat in slot 2 by that rule, from registers only. Slots 0 and 1 hold
+  the view and the lookahead, so slot 2 lies past the view and past every view that the cycle can load. The
+  beat is dropped in that cycle, and the slots behind it move up by one more, when every valid tuple of it is
+  such a tuple, slot 3 holds a beat whose first tuple is mapped, and the queue does not hold the right
+  stream's last beat. An unmapped or error tuple keeps its beat.
+- The mapped first tuple of slot 3 is there for the unmapped bound (section Bounds). ``key(R[u-1])`` is the
+  key of the last mapped right tuple consumed, and it moves only as the window consumes, so a dropped beat
+  does not move it. The mapped tuple behind the dropped beat is consumed before any later unmapped head is
+  compared, and moves the bound past the dropped keys. Without that, an unmapped head straight behind a
+  dropped beat was compared with a left code that the dropped keys had passed, and reported a wrong or a
+  spurious ``PREFIX_TIE``.
+- Runs start at lane 3 when exactly one right lane holds the key and the lane after it holds a larger key or
+  the right stream's end (section Modes). A key of two or three left tuples in lanes 3 and 4 then takes the
+  run path and leaves the window with the key before it, and back-to-back 3 x 1 keys go at four pairs a
+  cycle, not three.
+- The next-run start of COLLECT also goes past left lanes that the window consumes in the same cycle, and the
+  ring takes the new run's lanes straight after the collected ones. Keys of one left tuple and of four to eight
+  left tuples, alternating, then start a run in every cycle that ends one.
+- A run without a right tuple ends in COLLECT. When the collection ends, fits ``RUN_DEPTH``, the match register
+  can take a record, and the first right lane not below the run's key holds a larger mapped key or the right
+  stream's end, the run has no pair. Its entries are given back in that cycle (the write pointer returns to the
+  run's first entry), no record is made, the window rules go on for the lanes past the run, and the mode
+  returns to MERGE. Before, such a run took a RUN cycle for a record that only freed it.
+- The three rules of the fifth attempt: the run-end start when the right lanes after the run's last tuple are
+  below the new run's key, the consume chain past a carried split lane, and the first record in RUN behind
+  right lanes below the run's key (sections Consumable lanes and Modes).
 
 A key of three left tuples in lanes 2 to 4 cannot be told from a longer run, so it now takes the run path, at
-three pairs a cycle for each of its right tuples after the first. In the random joins this gives up one cycle
-of latency at most (11 cycles after the slot with the carry alone, 12 with all four rules). A key of two or
+three pairs a cycle for each of its right tuples after the first. In the random joins of the latency run (seed
+1) this gave up one cycle of latency at most (11 cycles after the slot with the carried remainder alone, 12
+with the four rules of the fourth attempt). A key of two or
 three left tuples straight after a run with one right tuple still takes the run path when fewer than two of its
 right tuples are in view (the next-run start of COLLECT).
 
@@ -157,7 +194,9 @@ bound, a key below which no later tuple of that side can fall.
 - ``bound_right`` is formed the same way over the right lanes, up to a barrier. The first right lane ``u``
   that is unmapped or an error cuts the view. For an unmapped lane the bound is the larger of
   ``key(R[u-1])`` and ``2*TAIL_BASE``, since its value is at least that. For an error lane it is
-  ``key(R[u-1])``, or nothing when ``u`` is 0.
+  ``key(R[u-1])``, or nothing when ``u`` is 0. For ``u`` of 0, ``key(R[u-1])`` is the key of the last mapped
+  right tuple consumed. A pairless beat dropped from the right queue does not move it, which is why a drop
+  needs a mapped tuple behind the beat (section Merge, runs and the run buffer).
 - ``B`` is the smaller of the two.
 
 Consumable lanes
@@ -177,11 +216,14 @@ Consumable lanes
   next cycle it is
   right lane 0, sends the rest of its pairs and is consumed. Its left partners are not consumed before then.
 - A split lane that holds the last right tuple of its key is consumed in the cycle of the split, with its left
-  partners, in MERGE only, when no left lane from 0 to 2 begins a run suffix (so no run can start in that
-  cycle), its left partners are one block of lanes, and four ring entries are free. Its key's left partners
+  partners, in MERGE only, when no run can start in that cycle (no left lane from 0 to 2 begins a run suffix,
+  and none begins at lane 3 with the single right tuple that lets it start there), its left partners are one
+  block of lanes, and four ring entries are free. Its key's left partners
   are one block whenever the left stream is in order. The partners that it has not been
   paired with are written to the ring, and the next match record carries them as a run record of that right
-  tuple, ahead of its window pairs. The record frees the entries as the packer reads them.
+  tuple, ahead of its window pairs. The record frees the entries as the packer reads them. Right lanes after
+  such a lane that have no window pair are consumable as if they fitted the budget, so right tuples without a
+  left partner behind a carried tuple go in the same cycle.
 - Each side consumes the prefix of consumable lanes, and consumption never passes a lane that is not
   consumable.
 - Window pairs are right lane major and left lane minor. Left lanes of a run being collected form no window
@@ -201,7 +243,9 @@ Modes
        with the tuples in view. If the left lanes from some lane ``k`` on all hold the key of the lookahead,
        ``k`` is 0 to 2, and every lane before ``k`` is consumed, lanes ``k`` to 3 start a run in the run buffer
        and the mode becomes COLLECT. A key seen only in lanes 3 and 4 waits until it reaches lane 2 or lower,
-       so that a key of two left tuples is paired in the window. A start needs four free entries, no prefix
+       so that a key of two left tuples and several right tuples is paired in the window. It starts at lane 3
+       at once when exactly one right lane holds its key and the right lane after that one holds a larger key
+       or the right stream's end. A start needs four free entries, no prefix
        compare in progress, and no carry record waiting for the match register, at any lane. A start at lane 0
        also waits while an unmapped right head is compared with ``L0``.
    * - COLLECT
@@ -212,20 +256,27 @@ Modes
        the first right lane not below the run's key holds that key, and the right lane after it holds a larger
        mapped key or the right stream ends there, the run has one right tuple. That tuple and the right lanes
        before it are consumed, with one run record that frees the run, the window rules go on for the lanes
-       past the run in the same cycle, and the mode returns to MERGE. A next run that starts at the lane
-       straight after this one's end may start in the same cycle, at lane 2 or 3 only when fewer than two
-       right lanes hold its key. If instead the first right lane not below the run's key and the lane after it
+       past the run in the same cycle, and the mode returns to MERGE. A next run may start in the same cycle,
+       at the lane straight after this one's end or past left lanes that the window consumes in that cycle,
+       and at lane 2 or 3 only when fewer than two right lanes hold its key. Its lanes are written to the ring
+       straight after the collected ones, so the cycle's writes stay one block. If instead the first right lane not below the run's key and the lane after it
        both hold the key, that first tuple and the lanes before it are consumed with one run record that does
-       not free the run. In every case but the one right tuple the mode becomes RUN. Collection pauses while
+       not free the run. If instead that first right lane holds a larger mapped key or the right stream ends
+       there, the run has no pair: when the match register can advance, its entries are given back, no record
+       is made, the window rules go on for the lanes past it, and the mode returns to MERGE. In every other
+       case the mode becomes RUN. Collection pauses while
        fewer than four entries are free, unless the run already has ``RUN_DEPTH``.
    * - RUN
-     - The window rules are off. The prefix of right lanes below the run's key is consumed without pairs. A
-       right tuple with the run's key is consumed with one run record, one tuple a cycle, and that record
+     - The window rules are off. The prefix of right lanes below the run's key is consumed without pairs, and
+       when the lane after that prefix and the one after it both hold the run's key, the first of them is
+       consumed in the same cycle with its run record, unless the run has overflowed or the match register
+       cannot advance. A right tuple with the run's key is consumed with one run record, one tuple a cycle, and that record
        frees the run when the next right lane holds a larger mapped key or the right stream ends there. With
        the overflow flag it gives one ``OVERFLOW_TUPLE`` record instead. A larger right key, a larger unmapped
        value or the end of the right stream ends the run, with a record that only frees it if no record has
        yet, and the mode returns to MERGE. The cycle that ends a run may start the next one as MERGE would at
-       lane 0.
+       lane 0, also when the right lanes after the run's last tuple are below the new run's key, since the
+       run's tail takes those lanes in the same cycle.
 
 Run records are not exception records. They need room in the match register only, and do not count against
 the pair budget, since the packer spreads their pairs over as many beats as they need. A carry record is a run
@@ -279,6 +330,526 @@ pairs follow. A beat draws on two records at most, so a run of small records in 
 beats while pairs wait behind them. The packer reads the run buffer on four ports, each at the entry that its lane takes from
 the current or the next record. While it reads a record that frees its run, it moves the ring's free pointer
 past the entries of each beat it forms, and the merge stage sees the pointer in the next cycle.
+
+Slow mixes, cycle by cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tables below follow the merge stage on the shapes of design review rows W1 and W2, from the simulator's
+trace of the route-16 RTL in the run ``+test=slow_mixes`` (seed 1), a few cycles from the middle of each join.
+Keys are numbered in order within each table, a key without left tuples is written ``aN``, ``-`` is an empty
+lane, and a lane in brackets is consumed in that cycle. Run record pairs are those of the record made in the
+cycle, which the packer sends later. "Beat dropped" marks a pairless beat dropped from the right queue.
+
+Keys without left tuples (three right tuples each) alternate with 5 x 3 keys. A pair of keys takes three cycles: COLLECT ends the run with the first record, RUN sends the second, and the third frees the run, consumes the absent key's tuples behind it and starts the next run. That is 15 pairs in three cycles, so the output, not the merge stage, sets the pace.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 24 24 8 8 20
+
+   * - cycle
+     - mode
+     - left lanes 0 to 4
+     - right lanes 0 to 4
+     - window pairs
+     - run record pairs
+     - step
+   * - 1
+     - RUN
+     - [3] [3] [3] [3] 3
+     - [1] [a2] [a2] [a2] 3
+     - 0
+     - 5
+     - run start, run record, frees
+   * - 2
+     - COLLECT
+     - [3] 5 5 5 5
+     - [3] 3 3 a4 a4
+     - 0
+     - 5
+     - first record
+   * - 3
+     - RUN
+     - 5 5 5 5 5
+     - [3] 3 a4 a4 a4
+     - 0
+     - 5
+     - run record
+   * - 4
+     - RUN
+     - [5] [5] [5] [5] 5
+     - [3] [a4] [a4] [a4] 5
+     - 0
+     - 5
+     - run start, run record, frees
+   * - 5
+     - COLLECT
+     - [5] 7 7 7 7
+     - [5] 5 5 a6 a6
+     - 0
+     - 5
+     - first record
+   * - 6
+     - RUN
+     - 7 7 7 7 7
+     - [5] 5 a6 a6 a6
+     - 0
+     - 5
+     - run record
+
+Keys without left tuples (four right tuples) alternate with 3 x 3 keys. The key's second right tuple is split, and the third is carried in the next cycle, with the absent tuples behind it consumed past the carried lane. A pair of keys takes two cycles for nine pairs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 24 24 8 8 20
+
+   * - cycle
+     - mode
+     - left lanes 0 to 4
+     - right lanes 0 to 4
+     - window pairs
+     - run record pairs
+     - step
+   * - 1
+     - MERGE
+     - 2 2 2 4 4
+     - [a1] [a1] [2] 2 2
+     - 4
+     - 0
+     - split
+   * - 2
+     - MERGE
+     - [2] [2] [2] 4 4
+     - [2] [2] [a3] [a3] a3
+     - 4
+     - 0
+     - carry
+   * - 3
+     - MERGE
+     - 4 4 4 6 6
+     - [a3] [a3] [4] 4 4
+     - 4
+     - 0
+     - split
+   * - 4
+     - MERGE
+     - [4] [4] [4] 6 6
+     - [4] [4] [a5] [a5] a5
+     - 4
+     - 0
+     - carry
+
+Keys without left tuples (seven right tuples) alternate with 5 x 3 keys. The window still takes four absent tuples in cycle 3, but a beat of the next absent key is dropped in the queue in cycle 4, so the window meets only the absent tuples that share a beat with the 5 x 3 key's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 24 24 8 8 20
+
+   * - cycle
+     - mode
+     - left lanes 0 to 4
+     - right lanes 0 to 4
+     - window pairs
+     - run record pairs
+     - step
+   * - 1
+     - RUN
+     - 3 3 3 3 3
+     - [1] 1 a2 a2 a2
+     - 0
+     - 5
+     - run record
+   * - 2
+     - RUN
+     - [3] [3] [3] [3] 3
+     - [1] [a2] [a2] [a2] a2
+     - 0
+     - 5
+     - run start, run record, frees
+   * - 3
+     - COLLECT
+     - [3] 5 5 5 5
+     - [a2] [a2] [a2] [a2] 3
+     - 0
+     - 0
+     - none
+   * - 4
+     - RUN
+     - 5 5 5 5 5
+     - [3] 3 3 a4 a4
+     - 0
+     - 5
+     - run record, beat dropped
+   * - 5
+     - RUN
+     - 5 5 5 5 5
+     - [3] 3 a4 a4 a4
+     - 0
+     - 5
+     - run record
+   * - 6
+     - RUN
+     - [5] [5] [5] [5] 5
+     - [3] [a4] [a4] [a4] 5
+     - 0
+     - 5
+     - run start, run record, frees
+   * - 7
+     - COLLECT
+     - [5] 7 7 7 7
+     - [5] 5 5 a6 a6
+     - 0
+     - 5
+     - first record
+
+Keys without left tuples (14 right tuples) alternate with 3 x 8 keys, in a join of six keys. Whole beats of the absent keys are dropped in the queue while the 3 x 8 key is paired, four pairs a cycle. A beat of absent tuples that reaches slot 2 with no beat behind it stays, and the window takes it in a cycle of its own (cycles 5 and 12): the queue of this short join has not backed up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 24 24 8 8 20
+
+   * - cycle
+     - mode
+     - left lanes 0 to 4
+     - right lanes 0 to 4
+     - window pairs
+     - run record pairs
+     - step
+   * - 1
+     - MERGE
+     - 1 1 1 3 3
+     - [1] [1] 1 1 1
+     - 4
+     - 0
+     - none
+   * - 2
+     - MERGE
+     - 1 1 1 3 3
+     - [1] 1 1 1 a2
+     - 4
+     - 0
+     - split, beat dropped
+   * - 3
+     - MERGE
+     - 1 1 1 3 3
+     - [1] 1 1 a2 a2
+     - 4
+     - 0
+     - split, beat dropped
+   * - 4
+     - MERGE
+     - [1] [1] [1] 3 3
+     - [1] [1] [a2] [a2] a2
+     - 4
+     - 0
+     - none
+   * - 5
+     - MERGE
+     - 3 3 3 5 5
+     - [a2] [a2] [a2] [a2] 3
+     - 0
+     - 0
+     - none
+   * - 6
+     - MERGE
+     - 3 3 3 5 5
+     - [3] 3 3 3 -
+     - 4
+     - 0
+     - split
+   * - 7
+     - MERGE
+     - 3 3 3 5 5
+     - [3] 3 3 3 3
+     - 4
+     - 0
+     - split
+   * - 8
+     - MERGE
+     - 3 3 3 5 5
+     - [3] [3] 3 3 3
+     - 4
+     - 0
+     - beat dropped
+   * - 9
+     - MERGE
+     - 3 3 3 5 5
+     - [3] 3 3 3 a4
+     - 4
+     - 0
+     - split
+   * - 10
+     - MERGE
+     - 3 3 3 5 5
+     - [3] 3 3 a4 a4
+     - 4
+     - 0
+     - split, beat dropped
+   * - 11
+     - MERGE
+     - [3] [3] [3] 5 5
+     - [3] [3] [a4] [a4] a4
+     - 4
+     - 0
+     - none
+   * - 12
+     - MERGE
+     - 5 5 5 end end
+     - [a4] [a4] [a4] [a4] 5
+     - 0
+     - 0
+     - none
+   * - 13
+     - MERGE
+     - 5 5 5 end end
+     - [5] 5 5 5 5
+     - 4
+     - 0
+     - split
+   * - 14
+     - MERGE
+     - 5 5 5 end end
+     - [5] 5 5 5 5
+     - 4
+     - 0
+     - split
+
+Back-to-back 3 x 1 keys. A key in lanes 3 and 4 with its one right tuple in view starts a run at once, and COLLECT ends it with its single record while the window pairs the key after it. Four keys take three cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 24 24 8 8 20
+
+   * - cycle
+     - mode
+     - left lanes 0 to 4
+     - right lanes 0 to 4
+     - window pairs
+     - run record pairs
+     - step
+   * - 1
+     - COLLECT
+     - [1] [1] [2] [2] 2
+     - [1] 2 3 4 5
+     - 0
+     - 3
+     - run start, single record
+   * - 2
+     - COLLECT
+     - [2] [3] [3] [3] 4
+     - [2] [3] 4 5 6
+     - 3
+     - 3
+     - single record
+   * - 3
+     - MERGE
+     - [4] [4] [4] [5] 5
+     - [4] 5 6 7 8
+     - 3
+     - 0
+     - run start
+   * - 4
+     - COLLECT
+     - [5] [5] [6] [6] 6
+     - [5] 6 7 8 9
+     - 0
+     - 3
+     - run start, single record
+   * - 5
+     - COLLECT
+     - [6] [7] [7] [7] 8
+     - [6] [7] 8 9 10
+     - 3
+     - 3
+     - single record
+   * - 6
+     - MERGE
+     - [8] [8] [8] [9] 9
+     - [8] 9 10 11 12
+     - 3
+     - 0
+     - run start
+
+1 x 1 keys alternate with 2 x 1 keys. A 2 x 1 key in lanes 3 and 4 starts a run, and the cycle that ends it pairs the keys behind it in the window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 24 24 8 8 20
+
+   * - cycle
+     - mode
+     - left lanes 0 to 4
+     - right lanes 0 to 4
+     - window pairs
+     - run record pairs
+     - step
+   * - 1
+     - MERGE
+     - [1] [2] [2] [3] 4
+     - [1] [2] [3] 4 5
+     - 4
+     - 0
+     - none
+   * - 2
+     - MERGE
+     - [4] [4] [5] [6] 6
+     - [4] [5] 6 7 8
+     - 3
+     - 0
+     - run start
+   * - 3
+     - COLLECT
+     - [6] [7] [8] [8] 9
+     - [6] [7] [8] 9 10
+     - 3
+     - 2
+     - single record
+   * - 4
+     - MERGE
+     - [9] [10] [10] [11] 12
+     - [9] [10] [11] 12 13
+     - 4
+     - 0
+     - none
+   * - 5
+     - MERGE
+     - [12] [12] [13] [14] 14
+     - [12] [13] 14 15 16
+     - 3
+     - 0
+     - run start
+   * - 6
+     - COLLECT
+     - [14] [15] [16] [16] 17
+     - [14] [15] [16] 17 18
+     - 3
+     - 2
+     - single record
+
+Three 1 x 1 keys, then a 2 x 1 key, repeated. The 2 x 1 key that falls in lanes 3 and 4 takes the run path, the others pair in the window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 24 24 8 8 20
+
+   * - cycle
+     - mode
+     - left lanes 0 to 4
+     - right lanes 0 to 4
+     - window pairs
+     - run record pairs
+     - step
+   * - 1
+     - MERGE
+     - [1] [2] [2] [3] 4
+     - [1] [2] [3] 4 5
+     - 4
+     - 0
+     - none
+   * - 2
+     - MERGE
+     - [4] [5] [6] [6] 7
+     - [4] [5] [6] 7 8
+     - 4
+     - 0
+     - none
+   * - 3
+     - MERGE
+     - [7] [8] [9] [10] 10
+     - [7] [8] [9] 10 11
+     - 3
+     - 0
+     - run start
+   * - 4
+     - COLLECT
+     - [10] [11] [12] [13] 14
+     - [10] [11] [12] [13] 14
+     - 3
+     - 2
+     - single record
+   * - 5
+     - MERGE
+     - [14] [14] [15] [16] 17
+     - [14] [15] [16] 17 18
+     - 4
+     - 0
+     - none
+   * - 6
+     - MERGE
+     - [17] [18] [18] [19] 20
+     - [17] [18] [19] 20 21
+     - 4
+     - 0
+     - none
+
+Three 1 x 1 keys, then a 4 x 1 key, repeated. Each 4 x 1 key that reaches the lookahead starts a run, and each run's single record comes in the next cycle, beside the window pairs of the keys after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 24 24 8 8 20
+
+   * - cycle
+     - mode
+     - left lanes 0 to 4
+     - right lanes 0 to 4
+     - window pairs
+     - run record pairs
+     - step
+   * - 1
+     - MERGE
+     - [1] [2] [3] [4] 4
+     - [1] [2] [3] 4 5
+     - 3
+     - 0
+     - run start
+   * - 2
+     - COLLECT
+     - [4] [4] [4] [5] 6
+     - [4] [5] 6 7 8
+     - 1
+     - 4
+     - single record
+   * - 3
+     - MERGE
+     - [6] [7] [8] [8] 8
+     - [6] [7] 8 9 10
+     - 2
+     - 0
+     - run start
+   * - 4
+     - COLLECT
+     - [8] [8] [9] [10] 11
+     - [8] [9] [10] 11 12
+     - 2
+     - 4
+     - single record
+   * - 5
+     - MERGE
+     - [11] [12] [12] [12] 12
+     - [11] 12 13 14 15
+     - 1
+     - 0
+     - run start
+   * - 6
+     - COLLECT
+     - [12] [13] [14] [15] 16
+     - [12] [13] [14] [15] 16
+     - 3
+     - 4
+     - single record
+   * - 7
+     - MERGE
+     - [16] [16] [16] [16] 17
+     - [16] 17 18 19 20
+     - 4
+     - 0
+     - none
+   * - 8
+     - MERGE
+     - [17] [18] [19] [20] 20
+     - [17] [18] [19] 20 21
+     - 3
+     - 0
+     - run start
 
 .. _pipeline:
 
@@ -405,7 +976,9 @@ cycle, does not reach the scheduler or the skid buffers.
   view register refills only from beats already stored, one more beat must be held while it is loaded. The
   scheduler issues only while count plus beats in flight is below the depth, so it can issue every cycle only
   if 3 + 2 < depth. Six is the smallest depth that sustains one beat a cycle (the unit test of the right path
-  drops to 400 beats in 532 cycles with five).
+  drops to 400 beats in 532 cycles with five). A pairless beat dropped from slot 2 leaves the count in the same cycle as a
+  pop does, so the scheduler sees its room in the next cycle. Slots 0 and 1 hold the view and the lookahead, so
+  slot 2 is the first that no view reaches.
 - The left queue holds 4 beats, for the same reason: the skid buffer pushes while the registered count is below
   4, two beats are held for the view and lookahead, one is being loaded into the view register, and the fourth
   slot takes the push in a cycle whose pop the count does not yet show.
@@ -619,7 +1192,7 @@ The chains have little spare. We expect about 11,800 scan flops against 12,800 p
 
    * - registers
      - flops (estimate)
-   * - right queue, 5 beats of four 128-bit entries
+   * - right queue, 6 beats of four 128-bit entries
      - 2,610
    * - left queue, 3 beats of four 113-bit entries
      - 1,360
@@ -788,7 +1361,9 @@ at SS.
   has about 876 ps, or 834 ps after derate. Skew between the SRAM clock pins and the queue registers counts
   against it.
 - The two loops meet only at a queue slot's input select, where the pop picks between the shifted slot and
-  the new beat.
+  the new beat. In the right queue a slot can also take the slot two behind it, when a pairless beat is
+  dropped in the same cycle as a pop. The drop is decided from registers, so it only selects among inputs
+  that the pop then picks from.
 
 A path that misses is fixed in the RTL during the trial netlist, not by another pipeline stage.
 
