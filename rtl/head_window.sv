@@ -2,7 +2,8 @@
 module head_window #(
   parameter int WIDTH = 113,
   parameter int FAST_BITS = 33,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter bit DROP_PAIRLESS = 1'b0
 ) (
   input  logic                      clk,
   input  logic                      rst,
@@ -17,7 +18,12 @@ module head_window #(
   output logic [4:0][FAST_BITS-1:0] view_fast,
   output logic [4:0]                view_valid,
   output logic [4:0]                view_end,
-  output logic [3:0][WIDTH-1:0]     lane_entries
+  output logic [3:0][WIDTH-1:0]     lane_entries,
+  output logic [3:0][FAST_BITS-1:0] probe_fast,       // slot 2
+  output logic [3:0]                probe_valid,
+  output logic [FAST_BITS-1:0]      probe_next_fast,  // slot 3, lane 0
+  output logic                      probe_next_valid,
+  input  logic                      probe_pairless    // slot 2 may be dropped
 );
 
   // BEAT SLOTS
@@ -27,6 +33,29 @@ module head_window #(
   logic [DEPTH-1:0]                 slot_last;
   logic [1:0]                       offset;
   logic                             ended;
+
+  // PAIRLESS BEATS
+  // Slot 2 lies past the view and past every view that this cycle can load. When the merge stage finds that no
+  // tuple of the beat there can have a partner, the beat is dropped, and the slots behind it move up by one more.
+  // A queue that holds a stream's last beat drops nothing.
+  logic       last_held;
+  logic       dropped;
+  logic [3:0] kept;
+
+  always_comb begin
+    last_held = ended;
+    for (int j = 0; j < DEPTH; j++) begin
+      last_held = last_held || (4'(j) < count && slot_last[j]);
+    end
+    for (int q = 0; q < 4; q++) begin
+      probe_fast[q] = slot_entries[DEPTH > 2 ? 2 : 0][q][WIDTH-1 -: FAST_BITS];
+    end
+    probe_valid = slot_mask[DEPTH > 2 ? 2 : 0];
+    probe_next_fast = slot_entries[DEPTH > 3 ? 3 : 0][0][WIDTH-1 -: FAST_BITS];
+    probe_next_valid = DEPTH > 3 && count >= 4'd4 && slot_mask[DEPTH > 3 ? 3 : 0][0];
+    dropped = DROP_PAIRLESS && DEPTH > 3 && probe_pairless && count >= 4'd3 && !last_held;
+    kept = count - {3'b000, dropped};
+  end
 
   // CONSUME DECODE
   logic [4:0] take;
@@ -52,7 +81,7 @@ module head_window #(
     for (int c = 0; c < 5; c++) begin
       logic [2:0] position;
       position = {1'b0, offset} + 3'(c);
-      pop_at[c] = count != 4'd0 && position >= head_tuples;
+      pop_at[c] = kept != 4'd0 && position >= head_tuples;
       if (pop_at[c] && slot_last[0]) begin
         offset_at[c] = 2'd0;
       end else begin
@@ -73,16 +102,20 @@ module head_window #(
   end
 
   // SLOT LOADS
+  // A slot moves up one place for a pop or a drop below it, two for both.
   logic [DEPTH-1:0] slot_load;
   logic [DEPTH-1:0] slot_clock;
+  logic [DEPTH-1:0] step_one;
+  logic [DEPTH-1:0] step_two;
+  logic [DEPTH-1:0][3:0] source;
 
   always_comb begin
     for (int j = 0; j < DEPTH; j++) begin
-      if (pop) begin
-        slot_load[j] = 4'(j + 1) < count || (push && 4'(j + 1) == count);
-      end else begin
-        slot_load[j] = push && 4'(j) == count;
-      end
+      step_two[j] = pop && dropped && j >= 1;
+      step_one[j] = (pop && !(dropped && j >= 1)) || (!pop && dropped && j >= 2);
+      source[j] = 4'(j) + {2'b00, step_two[j], step_one[j]};
+      slot_load[j] = ((step_one[j] || step_two[j]) && source[j] < count)
+                     || (push && 4'(j) == kept - {3'b000, pop});
     end
   end
 
@@ -99,9 +132,25 @@ module head_window #(
     logic [3:0]            mask;
     logic                  last;
 
-    if (j < DEPTH - 1) begin : g_shift
+    if (j < DEPTH - 2) begin : g_shift_two
       always_ff @(posedge slot_clock[j]) begin
-        if (4'(j + 1) < count) begin
+        if (source[j] >= count) begin
+          entries <= push_entries;
+          mask <= push_mask;
+          last <= push_last;
+        end else if (step_two[j]) begin
+          entries <= slot_entries[j+2];
+          mask <= slot_mask[j+2];
+          last <= slot_last[j+2];
+        end else begin
+          entries <= slot_entries[j+1];
+          mask <= slot_mask[j+1];
+          last <= slot_last[j+1];
+        end
+      end
+    end else if (j < DEPTH - 1) begin : g_shift
+      always_ff @(posedge slot_clock[j]) begin
+        if (source[j] < count) begin
           entries <= slot_entries[j+1];
           mask <= slot_mask[j+1];
           last <= slot_last[j+1];
@@ -131,7 +180,7 @@ module head_window #(
       offset <= '0;
       ended <= 1'b0;
     end else begin
-      count <= count - {3'b000, pop} + {3'b000, push};
+      count <= kept - {3'b000, pop} + {3'b000, push};
       offset <= offset_next;
       if (pop && slot_last[0]) begin
         ended <= 1'b1;
@@ -149,7 +198,7 @@ module head_window #(
 
   always_comb begin
     for (int s = 0; s < 3; s++) begin
-      slot_present[s] = s < DEPTH && 4'(s) < count;
+      slot_present[s] = s < DEPTH && 4'(s) < kept;
     end
     begin
       logic seen;
@@ -160,7 +209,10 @@ module head_window #(
       end
     end
     for (int q = 0; q < 12; q++) begin
-      if (q / 4 < DEPTH) begin
+      if (q / 4 == 2 && DEPTH > 3 && dropped) begin
+        held_fast[q] = slot_entries[3][q%4][WIDTH-1 -: FAST_BITS];
+        held_valid[q] = slot_present[2] && slot_mask[3][q%4];
+      end else if (q / 4 < DEPTH) begin
         held_fast[q] = slot_entries[q/4][q%4][WIDTH-1 -: FAST_BITS];
         held_valid[q] = slot_present[q/4] && slot_mask[q/4][q%4];
       end else begin

@@ -20,6 +20,11 @@ module merge_core
   input  logic [4:0]                 right_end,
   input  right_entry_t [3:0]         right_lanes,
   output logic [3:0]                 right_consume,
+  input  logic [3:0][KEY_BITS+1:0]   right_probe_fast,
+  input  logic [3:0]                 right_probe_valid,
+  input  logic [KEY_BITS+1:0]        right_probe_next_fast,
+  input  logic                       right_probe_next_valid,
+  output logic                       right_probe_pairless,
   output logic [3:0]                 run_write,
   output logic [5:0]                 run_write_base,
   output logic [3:0][ROW_BITS-1:0]   run_write_rows,
@@ -180,6 +185,31 @@ module merge_core
     l0_below_r0 = lk[0] < rk[0];
   end
 
+  // PAIRLESS RIGHT BEAT
+  // A mapped right tuple whose key is below the lookahead, equal to no left lane in view and not a held run's key
+  // has no left partner in a sorted left stream, now or later. The right queue drops a queued beat of such tuples
+  // before it reaches the view, so that keys without left tuples pass faster than four a cycle. The beat behind
+  // it must start with a mapped tuple: right_passed moves only as the window consumes, so that tuple brings it
+  // past the dropped keys before an unmapped head can be compared with a left code that they passed.
+  logic [3:0] probe_tuple_pairless;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      logic [KEY_BITS-1:0] key;
+      logic                equal;
+      key = right_probe_fast[q][KEY_BITS-1:0];
+      equal = mode != MODE_MERGE && key == run_key;
+      for (int k = 0; k < 5; k++) begin
+        equal = equal || (left_valid[k] && key == lk[k]);
+      end
+      probe_tuple_pairless[q] = !right_probe_valid[q]
+                                || (right_probe_fast[q][KEY_BITS+1:KEY_BITS] == RIGHT_MAPPED && !equal
+                                    && (l_end_visible || (left_valid[4] && key < lk[4])));
+    end
+    right_probe_pairless = &probe_tuple_pairless && right_probe_next_valid
+                           && right_probe_next_fast[KEY_BITS+1:KEY_BITS] == RIGHT_MAPPED;
+  end
+
   // RUN KEY COMPARES
   logic [4:0] l_run_equal;
   logic [3:0] l_run_prefix;
@@ -318,10 +348,17 @@ module merge_core
   // RIGHT TUPLES OF THE LOOKAHEAD'S KEY
   logic [3:0] r_lookahead_equal;
   logic       lookahead_rights;
+  logic       lookahead_single;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       r_lookahead_equal[j] = r_visible[j] && rk[j] == lk[4];
+    end
+    lookahead_single = 1'b0;
+    for (int j = 0; j < 4; j++) begin
+      lookahead_single = lookahead_single
+                         || (r_lookahead_equal[j] && (j == 0 || !r_lookahead_equal[j == 0 ? 0 : j - 1])
+                             && ((r_visible[j+1] && rk[j+1] != rk[j]) || right_end[j+1]));
     end
     lookahead_rights = (r_lookahead_equal[0] && (|r_lookahead_equal[3:1]))
                        || (r_lookahead_equal[1] && (|r_lookahead_equal[3:2]))
@@ -428,6 +465,21 @@ module merge_core
     first_done = collect_done && collect_fits && (|first_lane) && can_emit;
   end
 
+  // NO RIGHT TUPLE
+  // A complete run whose key is passed by the right stream without a right tuple gives no pair. Its entries are
+  // given back at once, and the window rules go on for the lanes past it, as after a run with one right tuple.
+  logic [4:0] none_lane;
+  logic       none_done;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      none_lane[j] = (j == 0 || r_run_below_prefix[j == 0 ? 0 : j - 1])
+                     && ((r_visible[j] && !r_run_equal[j] && !r_run_below[j]) || right_end[j]);
+    end
+    none_lane[4] = r_run_below_prefix[3] && ((r_visible[4] && rk[4] > run_key) || right_end[4]);
+    none_done = collect_done && collect_fits && (|none_lane) && can_emit;
+  end
+
   // CONSUMABLE LANES
   logic       left_window;
   logic       right_window;
@@ -440,9 +492,11 @@ module merge_core
   logic [3:0] cons_l;
   logic [3:0] cons_r;
   logic       run_start;
+  logic [3:0] carry_ready;          // a carry if the lanes ahead are consumed
+  logic [3:0] past_carry;           // a lane ahead can carry, so lanes without pairs may follow it
 
   always_comb begin
-    left_window = (merge_active && !prefix_busy && can_emit) || single_done;
+    left_window = (merge_active && !prefix_busy && can_emit) || single_done || none_done;
     right_window = (merge_active && !prefix_busy && can_emit) || (mode == MODE_COLLECT && can_emit);
     // A carry record that has not left yet holds off a start, so that no run record can meet it.
     start_lane0 = merge_active && write_room && !(carry_valid && !can_emit)
@@ -452,8 +506,8 @@ module merge_core
     // tuples stays in the window. Straight after a run with one right tuple a start at lane 2 or 3 waits only
     // when two right tuples of its key are in view, since 5 x 1 keys need the early start.
     start_later = merge_active && write_room && !prefix_busy && !prefix_result_valid && can_emit
-                  && suffix_start <= 3'd2;
-    start_next = single_done && write_room && suffix_start == collect_added
+                  && (suffix_start <= 3'd2 || (suffix_start == 3'd3 && lookahead_single));
+    start_next = single_done && write_room && suffix_start >= collect_added
                  && (suffix_start <= 3'd1 || !lookahead_rights);
     if (mode == MODE_COLLECT) begin
       start_allowed = start_next;
@@ -465,8 +519,9 @@ module merge_core
     for (int i = 0; i < 4; i++) begin
       // While a run is collected, the window takes only right lanes below its key, which have no pair. Once
       // the run has been paired with its one right tuple, the lanes after that tuple are free again.
-      r_take[i] = right_window && r_visible[i] && r_under_lb[i] && fits[i]
-                  && (mode != MODE_COLLECT || (single_done ? !r_run_equal[i] : r_run_below[i]));
+      r_take[i] = right_window && r_visible[i] && r_under_lb[i]
+                  && (fits[i] || (past_carry[i] && lane_pairs[i] == '0))
+                  && (mode != MODE_COLLECT || (single_done || none_done ? !r_run_equal[i] : r_run_below[i]));
     end
   end
 
@@ -476,7 +531,8 @@ module merge_core
     logic chain_r;
     chain_r = 1'b1;
     for (int i = 0; i < 4; i++) begin
-      chain_r = chain_r && ((single_done && single_consume[i]) || (first_done && first_consume[i]) || r_take[i]);
+      chain_r = chain_r && ((single_done && single_consume[i]) || (first_done && first_consume[i]) || r_take[i]
+                            || carry_ready[i]);
       cons_r_window[i] = chain_r;
     end
   end
@@ -508,8 +564,16 @@ module merge_core
       mask_block[j] = !((pair_mask[j][0] && !pair_mask[j][1] && (pair_mask[j][2] || pair_mask[j][3]))
                         || ((pair_mask[j][0] || pair_mask[j][1]) && !pair_mask[j][2] && pair_mask[j][3]));
     end
-    carry_allowed = write_room && suffix_start >= 3'd3;
-    carry_lane = split_send & r_key_last & mask_block & {4{carry_allowed}};
+    carry_allowed = write_room && (suffix_start == 3'd4 || (suffix_start == 3'd3 && !lookahead_single));
+    for (int j = 0; j < 4; j++) begin
+      carry_ready[j] = split_lane[j] && merge_active && !prefix_busy && can_emit && r_under_lb[j] && r_key_last[j]
+                       && mask_block[j] && carry_allowed;
+    end
+    past_carry[0] = 1'b0;
+    for (int j = 1; j < 4; j++) begin
+      past_carry[j] = past_carry[j-1] || carry_ready[j-1];
+    end
+    carry_lane = split_send & carry_ready;
     carry_any = |carry_lane;
     carry_left = '0;
     for (int j = 0; j < 4; j++) begin
@@ -687,6 +751,13 @@ module merge_core
         end
       end else if (r_run_below[0]) begin
         early_r = r_run_below_prefix;
+        // The first of several right tuples of the run's key, behind the lanes below it, gets its record in the
+        // same cycle. The run does not end in that cycle, so the lanes behind the run stay at lane 1.
+        if (!overflow && can_emit && |first_lane) begin
+          early_r = first_consume;
+          run_record_pairs = 1'b1;
+          run_record_row = first_row;
+        end
       end else if (r_run_equal[0]) begin
         if (overflow) begin
           if (record_room) begin
@@ -742,7 +813,7 @@ module merge_core
     // The cycle that ends a run also starts the next left run's collection, or takes the complete left lanes
     // below the next right key, which have no pair.
     if (mode == MODE_RUN && !prefix_busy && (run_done_record || (run_done && !r0_unmapped))) begin
-      if (left_fills && write_room && |(next_lane & (right_end | (r_visible & r_not_below_l0)))) begin
+      if (left_fills && write_room && |(next_lane & (right_end | r_visible))) begin
         run_end_start = 1'b1;
         early_l = 4'b1111;
         run_end_write = 4'b1111;
@@ -853,9 +924,10 @@ module merge_core
   // RUN BUFFER
   // A run that starts at lane k is written from entry write_pointer - k, so that lane k lands on the free
   // entry. Lanes of one cycle are always one block, so one base serves them.
-  logic [2:0] write_count;
   logic [5:0] write_base;
   logic [2:0] carry_first;
+  logic [1:0] next_gap;
+  logic [3:0] start_write;
   logic [2:0] carry_count;
 
   always_comb begin
@@ -908,8 +980,15 @@ module merge_core
   end
 
   always_comb begin
-    run_write = collect_write | (run_suffix & {4{run_start}}) | run_end_write | (carry_left & {4{carry_any}});
-    write_count = {2'b00, run_write[0]} + {2'b00, run_write[1]} + {2'b00, run_write[2]} + {2'b00, run_write[3]};
+    // A run that starts in COLLECT past lanes that the window takes is written straight after the collected
+    // lanes, so that the ring stays one block a cycle.
+    next_gap = 2'(suffix_start - collect_added);
+    if (mode == MODE_COLLECT) begin
+      start_write = (run_suffix & {4{run_start}}) >> next_gap;
+    end else begin
+      start_write = run_suffix & {4{run_start}};
+    end
+    run_write = collect_write | start_write | run_end_write | (carry_left & {4{carry_any}});
     if (carry_any && write_pointer < 6'(carry_first)) begin
       write_base = write_pointer + 6'(RUN_ENTRIES) - 6'(carry_first);
     end else if (carry_any) begin
@@ -923,7 +1002,11 @@ module merge_core
     end
     run_write_base = write_base;
     for (int i = 0; i < 4; i++) begin
-      run_write_rows[i] = left_lanes[i].row;
+      if (mode == MODE_COLLECT && 3'(i) >= collect_added && 3'(i) + 3'(next_gap) < 3'd4) begin
+        run_write_rows[i] = left_lanes[2'(i) + next_gap].row;
+      end else begin
+        run_write_rows[i] = left_lanes[i].row;
+      end
     end
   end
 
@@ -935,16 +1018,52 @@ module merge_core
   end
 
 
+  // RING POINTERS
+  // A run start, a run-end start and a carry never fall in one cycle, and each settles late, so each one's sum
+  // is formed ahead and chosen last.
   logic [5:0] write_pointer_next;
   logic [5:0] occupancy_next;
+  logic [2:0] collect_count;
+  logic [2:0] start_count;
+  logic [5:0] occupancy_base;
+  logic [5:0] occupancy_start;
+  logic [5:0] occupancy_run_end;
+  logic [5:0] occupancy_carry;
+  logic [5:0] pointer_base;
+  logic [5:0] pointer_start;
+  logic [5:0] pointer_run_end;
+  logic [5:0] pointer_carry;
 
   always_comb begin
+    collect_count = {2'b00, collect_write[0]} + {2'b00, collect_write[1]} + {2'b00, collect_write[2]}
+                    + {2'b00, collect_write[3]};
+    start_count = 3'd4 - suffix_start;
     if (overflow_done) begin
-      write_pointer_next = run_base;
-      occupancy_next = occupancy + 6'(write_count) - run_free_count - 6'(RUN_DEPTH);
+      occupancy_base = occupancy + 6'(collect_count) - run_free_count - 6'(RUN_DEPTH);
+    end else if (none_done) begin
+      occupancy_base = occupancy + 6'(collect_count) - run_free_count - 6'(collect_length);
     end else begin
-      write_pointer_next = ring_add(write_pointer, 6'(write_count));
-      occupancy_next = occupancy + 6'(write_count) - run_free_count;
+      occupancy_base = occupancy + 6'(collect_count) - run_free_count;
+    end
+    occupancy_start = occupancy_base + 6'(start_count);
+    occupancy_run_end = occupancy_base + 6'd4;
+    occupancy_carry = occupancy_base + 6'(carry_count);
+    pointer_base = ring_add(write_pointer, 6'(collect_count));
+    pointer_start = ring_add(write_pointer, 6'(collect_count) + 6'(start_count));
+    pointer_run_end = ring_add(write_pointer, 6'd4);
+    pointer_carry = ring_add(write_pointer, 6'(carry_count));
+    if (run_start) begin
+      occupancy_next = occupancy_start;
+      write_pointer_next = pointer_start;
+    end else if (run_end_start) begin
+      occupancy_next = occupancy_run_end;
+      write_pointer_next = pointer_run_end;
+    end else if (carry_any) begin
+      occupancy_next = occupancy_carry;
+      write_pointer_next = pointer_carry;
+    end else begin
+      occupancy_next = occupancy_base;
+      write_pointer_next = overflow_done || none_done ? run_base : pointer_base;
     end
   end
 
@@ -995,7 +1114,7 @@ module merge_core
           end else if (single_done && run_start) begin
             run_length <= ROW_BITS'(3'd4 - suffix_start);
             run_base <= ring_add(write_pointer, 6'(collect_added));
-          end else if (single_done) begin
+          end else if (single_done || none_done) begin
             mode <= MODE_MERGE;
           end else begin
             mode <= MODE_RUN;

@@ -193,20 +193,25 @@ module merge_join
     .FAST_BITS (KEY_BITS),
     .DEPTH     (LEFT_DEPTH)
   ) u_left_window (
-    .clk          (clk),
-    .rst          (rst),
-    .scan_en      (scan_en),
-    .clear        (join_close),
-    .push         (left_push),
-    .push_entries (left_push_entries),
-    .push_mask    (left_head[323:320]),
-    .push_last    (left_head[325]),
-    .count        (left_count),
-    .consume      (left_consume),
-    .view_fast    (left_view),
-    .view_valid   (left_view_valid),
-    .view_end     (left_view_end),
-    .lane_entries (left_lanes)
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .clear            (join_close),
+    .push             (left_push),
+    .push_entries     (left_push_entries),
+    .push_mask        (left_head[323:320]),
+    .push_last        (left_head[325]),
+    .count            (left_count),
+    .consume          (left_consume),
+    .view_fast        (left_view),
+    .view_valid       (left_view_valid),
+    .view_end         (left_view_end),
+    .lane_entries     (left_lanes),
+    .probe_fast       (),
+    .probe_valid      (),
+    .probe_next_fast  (),
+    .probe_next_valid (),
+    .probe_pairless   (1'b0)
   );
 
   // MAP LOOKUP
@@ -293,6 +298,11 @@ module merge_join
   logic [4:0]                          right_view_valid;
   logic [4:0]                          right_view_end;
   right_entry_t [LANES-1:0]            right_lanes;
+  logic [3:0][KEY_BITS+1:0]            right_probe_fast;
+  logic [3:0]                          right_probe_valid;
+  logic                                right_probe_pairless;
+  logic [KEY_BITS+1:0]                 right_probe_next_fast;
+  logic                                right_probe_next_valid;
   logic [3:0]                          right_consume;
 
   map_crossbar u_map_crossbar (
@@ -315,24 +325,30 @@ module merge_join
   );
 
   head_window #(
-    .WIDTH     (RIGHT_ENTRY_BITS),
-    .FAST_BITS (KEY_BITS + 2),
-    .DEPTH     (RIGHT_DEPTH)
+    .WIDTH         (RIGHT_ENTRY_BITS),
+    .FAST_BITS     (KEY_BITS + 2),
+    .DEPTH         (RIGHT_DEPTH),
+    .DROP_PAIRLESS (1'b1)
   ) u_right_window (
-    .clk          (clk),
-    .rst          (rst),
-    .scan_en      (scan_en),
-    .clear        (join_close),
-    .push         (right_push),
-    .push_entries (right_push_entries),
-    .push_mask    (right_push_mask),
-    .push_last    (right_push_last),
-    .count        (right_count),
-    .consume      (right_consume),
-    .view_fast    (right_view),
-    .view_valid   (right_view_valid),
-    .view_end     (right_view_end),
-    .lane_entries (right_lanes)
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .clear            (join_close),
+    .push             (right_push),
+    .push_entries     (right_push_entries),
+    .push_mask        (right_push_mask),
+    .push_last        (right_push_last),
+    .count            (right_count),
+    .consume          (right_consume),
+    .view_fast        (right_view),
+    .view_valid       (right_view_valid),
+    .view_end         (right_view_end),
+    .lane_entries     (right_lanes),
+    .probe_fast       (right_probe_fast),
+    .probe_valid      (right_probe_valid),
+    .probe_next_fast  (right_probe_next_fast),
+    .probe_next_valid (right_probe_next_valid),
+    .probe_pairless   (right_probe_pairless)
   );
 
   // MERGE
@@ -371,51 +387,56 @@ module merge_join
   merge_core #(
     .RUN_DEPTH (RUN_DEPTH)
   ) u_merge_core (
-    .clk                   (clk),
-    .rst                   (rst),
-    .scan_en               (scan_en),
-    .clear                 (join_close),
-    .join_drain            (join_drain),
-    .tail_base             (tail_base),
-    .left_view             (left_view),
-    .left_valid            (left_view_valid),
-    .left_end              (left_view_end),
-    .left_lanes            (left_lanes),
-    .left_consume          (left_consume),
-    .right_view            (right_view),
-    .right_valid           (right_view_valid),
-    .right_end             (right_view_end),
-    .right_lanes           (right_lanes),
-    .right_consume         (right_consume),
-    .run_write             (run_write),
-    .run_write_base        (run_write_base),
-    .run_write_rows        (run_write_rows),
-    .run_free_count        (run_free_count),
-    .prefix_request        (prefix_request),
-    .prefix_left_slot      (prefix_left_slot),
-    .prefix_right_slot     (prefix_right_slot),
-    .prefix_busy           (prefix_busy),
-    .prefix_result_valid   (prefix_result_valid),
-    .prefix_right_less     (prefix_right_less),
-    .prefix_tie            (prefix_tie),
-    .prefix_taken          (prefix_taken),
-    .match_valid           (match_valid),
-    .match_last            (match_last),
-    .match_pairs           (match_pairs),
-    .match_left_row        (match_left_row),
-    .match_left_code       (match_left_code),
-    .match_right_row       (match_right_row),
-    .match_run_pairs       (match_run_pairs),
-    .match_run_free        (match_run_free),
-    .match_run_base        (match_run_base),
-    .match_run_length      (match_run_length),
-    .match_run_right_row   (match_run_right_row),
-    .match_run_code        (match_run_code),
-    .match_ready           (match_ready),
-    .record_valid          (core_record_valid),
-    .record                (core_record),
-    .record_room           (core_record_room),
-    .config_record_pending (config_record_pending)
+    .clk                    (clk),
+    .rst                    (rst),
+    .scan_en                (scan_en),
+    .clear                  (join_close),
+    .join_drain             (join_drain),
+    .tail_base              (tail_base),
+    .left_view              (left_view),
+    .left_valid             (left_view_valid),
+    .left_end               (left_view_end),
+    .left_lanes             (left_lanes),
+    .left_consume           (left_consume),
+    .right_view             (right_view),
+    .right_valid            (right_view_valid),
+    .right_end              (right_view_end),
+    .right_lanes            (right_lanes),
+    .right_consume          (right_consume),
+    .right_probe_fast       (right_probe_fast),
+    .right_probe_valid      (right_probe_valid),
+    .right_probe_next_fast  (right_probe_next_fast),
+    .right_probe_next_valid (right_probe_next_valid),
+    .right_probe_pairless   (right_probe_pairless),
+    .run_write              (run_write),
+    .run_write_base         (run_write_base),
+    .run_write_rows         (run_write_rows),
+    .run_free_count         (run_free_count),
+    .prefix_request         (prefix_request),
+    .prefix_left_slot       (prefix_left_slot),
+    .prefix_right_slot      (prefix_right_slot),
+    .prefix_busy            (prefix_busy),
+    .prefix_result_valid    (prefix_result_valid),
+    .prefix_right_less      (prefix_right_less),
+    .prefix_tie             (prefix_tie),
+    .prefix_taken           (prefix_taken),
+    .match_valid            (match_valid),
+    .match_last             (match_last),
+    .match_pairs            (match_pairs),
+    .match_left_row         (match_left_row),
+    .match_left_code        (match_left_code),
+    .match_right_row        (match_right_row),
+    .match_run_pairs        (match_run_pairs),
+    .match_run_free         (match_run_free),
+    .match_run_base         (match_run_base),
+    .match_run_length       (match_run_length),
+    .match_run_right_row    (match_run_right_row),
+    .match_run_code         (match_run_code),
+    .match_ready            (match_ready),
+    .record_valid           (core_record_valid),
+    .record                 (core_record),
+    .record_room            (core_record_room),
+    .config_record_pending  (config_record_pending)
   );
 
   run_buffer u_run_buffer (

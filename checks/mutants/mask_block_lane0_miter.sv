@@ -18,6 +18,10 @@ module mask_block_lane0_miter
   input  logic [4:0]                 right_valid,
   input  logic [4:0]                 right_end,
   input  right_entry_t [3:0]         right_lanes,
+  input  logic [3:0][KEY_BITS+1:0]   right_probe_fast,
+  input  logic [3:0]                 right_probe_valid,
+  input  logic [KEY_BITS+1:0]        right_probe_next_fast,
+  input  logic                       right_probe_next_valid,
   input  logic [5:0]                 run_free_count,
   input  logic                       prefix_busy,
   input  logic                       prefix_result_valid,
@@ -35,6 +39,7 @@ module mask_block_lane0_miter
   typedef struct packed {
     logic [3:0]                 left_consume;
     logic [3:0]                 right_consume;
+    logic                       right_probe_pairless;
     logic [3:0]                 run_write;
     logic [5:0]                 run_write_base;
     logic [3:0][ROW_BITS-1:0]   run_write_rows;
@@ -94,6 +99,11 @@ module mask_block_lane0_miter
     .right_end             (right_end),
     .right_lanes           (right_lanes),
     .right_consume         (unchanged_out.right_consume),
+    .right_probe_fast      (right_probe_fast),
+    .right_probe_valid     (right_probe_valid),
+    .right_probe_next_fast (right_probe_next_fast),
+    .right_probe_next_valid (right_probe_next_valid),
+    .right_probe_pairless  (unchanged_out.right_probe_pairless),
     .run_write             (unchanged_out.run_write),
     .run_write_base        (unchanged_out.run_write_base),
     .run_write_rows        (unchanged_out.run_write_rows),
@@ -162,6 +172,11 @@ module mask_block_lane0_miter
     .right_end             (right_end),
     .right_lanes           (right_lanes),
     .right_consume         (mutated_out.right_consume),
+    .right_probe_fast      (right_probe_fast),
+    .right_probe_valid     (right_probe_valid),
+    .right_probe_next_fast (right_probe_next_fast),
+    .right_probe_next_valid (right_probe_next_valid),
+    .right_probe_pairless  (mutated_out.right_probe_pairless),
     .run_write             (mutated_out.run_write),
     .run_write_base        (mutated_out.run_write_base),
     .run_write_rows        (mutated_out.run_write_rows),
