@@ -72,22 +72,32 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # Placement may fill only part of each channel between facing pin edges, to keep room for the hold buffers
 # that the macro inputs get with the clock tree. The blockage covers the channel's rows between their end taps,
 # which must stay outside it.
+# The macros' edges need not lie on row boundaries, so the blockage takes whole rows only: a row that it
+# overlapped by a few nanometres would have its end taps under it.
 proc channel_blockage {west east} {
   set low [[$west getBBox] xMax]
   set high [[$east getBBox] xMin]
+  set bottom [[$west getBBox] yMax]
+  set top [[$west getBBox] yMin]
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= [[$west getBBox] yMin] && [$box yMax] <= [[$west getBBox] yMax]} {
+      set bottom [expr {min($bottom, [$box yMin])}]
+      set top [expr {max($top, [$box yMax])}]
+    }
+  }
   set tap_width [[[ord::get_db] findMaster $::tap_cell] getWidth]
   set left $high
   set right $low
   foreach row [[block] getRows] {
     set box [$row getBBox]
-    if {[$box xMin] >= $low && [$box xMax] <= $high} {
+    if {[$box xMin] >= $low && [$box xMax] <= $high && [$box yMin] >= $bottom && [$box yMax] <= $top} {
       set left [expr {min($left, [$box xMin] + $tap_width)}]
       set right [expr {max($right, [$box xMax] - $tap_width)}]
     }
   }
   if {$left >= $right} { error "no rows in the channel between [$west getName] and [$east getName]" }
-  create_blockage -max_density $::channel_density \
-    -region [list [um $left] [um [[$west getBBox] yMin]] [um $right] [um [[$west getBBox] yMax]]]
+  create_blockage -max_density $::channel_density -region [list [um $left] [um $bottom] [um $right] [um $top]]
 
   # A row piece at the channel's mouth that reaches into the macros' halo has rails fed by the channel's one
   # strap of each net alone, since the core straps stop at the halo. On route-13 repair buffers packed into
