@@ -5,7 +5,7 @@ PYTHON ?= python3
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth eq eq-placed sim signoff ci-flow FORCE
+.PHONY: all synth eq eq-placed sim sweep signoff ci-flow FORCE
 
 all: synth eq sim layout
 
@@ -139,13 +139,41 @@ $(SIM_DIR)/pass: $(SIM_DIR)/inputs.sha
 
 sim: $(SIM_DIR)/pass
 
+# SWEEP
+# The bench list runs one part in 32 of the sweep of keys without left tuples beside wide keys. Here the whole
+# sweep runs in parts side by side, and passes when every part does, by the same rule as a run of the list.
+SWEEP_DIR := build/sim/sweep
+SWEEP_PARTS := 8
+
+$(SWEEP_DIR)/inputs.sha: FORCE
+	@test -n "$(BENCH_TOP)" || { echo "design.json gives no bench"; exit 1; }
+	$(call content_stamp,$(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS) design.json,$(SWEEP_PARTS) $(TOOL_VERSIONS))
+
+$(SWEEP_DIR)/pass: $(SWEEP_DIR)/inputs.sha
+	@rm -f $@ $(SWEEP_DIR)/part*.log $(SWEEP_DIR)/part*.status
+	printf '%s\n' $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) > $(SWEEP_DIR)/files.f
+	@for part in $$(seq 0 $$(($(SWEEP_PARTS) - 1))); do \
+		( $(call sim_run,$(SWEEP_DIR)/files.f,$(BENCH_TOP),+test=sweep +sweep_part=$$part +sweep_parts=$(SWEEP_PARTS) \
+			+period_ns=$(SIM_PERIOD_NS)) < /dev/null > $(SWEEP_DIR)/part$$part.log 2>&1; \
+		echo $$? > $(SWEEP_DIR)/part$$part.status ) & \
+	done; wait
+	@failed=0; for part in $$(seq 0 $$(($(SWEEP_PARTS) - 1))); do \
+		log=$(SWEEP_DIR)/part$$part.log; status=$$(cat $(SWEEP_DIR)/part$$part.status 2>/dev/null || echo none); \
+		last=$$($(call sim_last_line,$$log)); summary=$$(grep "^sweep part" $$log | tail -1); \
+		if [ "$$status" = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "^BENCH FAIL" $$log; then echo "pass: $$summary"; \
+		else echo "FAIL: sweep part $$part (exit $$status, $$log) $$summary"; failed=1; fi; \
+	done; [ $$failed -eq 0 ]
+	@touch $@
+
+sweep: $(SWEEP_DIR)/pass
+
 # SIGN-OFF
 # CI takes the flow through global placement; layout.mk builds the placed design and names the project's
 # own checks in SIGNOFF_CHECKS.
 ci-flow: synth $(PLACED_DEF) $(PLACED_NETLIST)
 
 SIGNOFF_ARGS ?=
-signoff: synth eq sim layout $(SIGNOFF_CHECKS)
+signoff: synth eq sim sweep layout $(SIGNOFF_CHECKS)
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS)
 	$(PYTHON) checks/ir_report.py build/signoff/$(TOP)
 

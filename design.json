@@ -64,6 +64,8 @@
       "+test=cases",
       "+test=latency",
       "+test=slow_mixes",
+      "+test=drops",
+      "+test=sweep +sweep_parts=32",
       "+test=random +seed=36 +disorder=4",
       "+test=random +seed=2 +seeds=12 +joins=6 +disorder=12",
       "+test=reset",
