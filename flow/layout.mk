@@ -148,6 +148,18 @@ $(SKEW_REPORT): $(STAMP_DIR)/skew.sha
 		[ $$status -eq 0 ] || failed=1; \
 	done; [ -z "$$failed" ] && cat $@.SS $@.FF > $@
 
+# FINAL CELL COUNT
+# The same count as after synthesis, on the routed netlist, for the threshold-voltage share that repair leaves
+FINAL_CELL_COUNT := $(LAYOUT_DIR)/reports/cell_count.txt
+
+$(STAMP_DIR)/final_cell_count.sha: $(LAYOUT_DIR)/final.v checks/cell_count.py FORCE
+	$(stamp_inputs)
+
+$(FINAL_CELL_COUNT): $(STAMP_DIR)/final_cell_count.sha
+	$(PYTHON) checks/cell_count.py $(LAYOUT_DIR)/final.v --top $(TOP) --json $(LAYOUT_DIR)/reports/cell_count.json \
+		> $@ || { cat $@; rm -f $@; exit 1; }
+	@cat $@
+
 # PICTURES
 # The place-and-route tool draws no picture, so OpenROAD draws one from the DEF.
 $(STAMP_DIR)/placed_picture.sha: $(PLACED_DEF) flow/lib/picture.tcl flow/merge_join/setup.tcl FORCE
@@ -167,7 +179,7 @@ $(LAYOUT_DIR)/final.png: $(STAMP_DIR)/final_picture.sha
 		|| { tail -20 $(LAYOUT_DIR)/logs/final_picture.log; exit 1; }
 
 .PHONY: floorplan scan-swap grid place layout-report layout-picture check-floorplan layout
-.PHONY: cts route detail-route eco final gds skew final-picture
+.PHONY: cts route detail-route eco final gds skew final-picture final-cell-count
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 scan-swap: $(LAYOUT_DIR)/2_scan.odb
 grid: $(LAYOUT_DIR)/3_grid.odb
@@ -181,7 +193,7 @@ check-floorplan: $(PLACED_DEF)
 layout: layout-report layout-picture check-floorplan
 
 # Sign-off reads the final DEF and the GDS; the skew over the SRAM clock pins is the project's own check.
-SIGNOFF_CHECKS += $(LAYOUT_DIR)/final.gds $(SKEW_REPORT)
+SIGNOFF_CHECKS += $(LAYOUT_DIR)/final.gds $(SKEW_REPORT) $(FINAL_CELL_COUNT)
 
 cts: $(LAYOUT_DIR)/5_cts.odb
 route: $(LAYOUT_DIR)/6_route.odb
@@ -191,3 +203,4 @@ final: $(FINAL_VIEWS)
 gds: $(LAYOUT_DIR)/final.gds
 skew: $(SKEW_REPORT)
 final-picture: $(LAYOUT_DIR)/final.png
+final-cell-count: $(FINAL_CELL_COUNT)
