@@ -10,9 +10,13 @@ rule, which was read against the requirements, the specification and the RTL onc
 to V5 come from the review of the fourth latency attempt (run depth from the budget, the record queue, the
 carried remainder, the first record at the end of collection and run starts at lane 2), which was read against
 the requirements and the specification before the RTL was written into the repository. Its rules had been
-measured on a scratch copy first (the run record "Wide-key latency: four attempts"). Runs named ``+test=...``
+measured on a scratch copy first (the run record "Wide-key latency attempts"). Runs named ``+test=...``
 are testbench runs. The others are layout and sign-off runs. Rows W1 and W2 are faults that probes of the
 route-15 RTL found while tests were written for the mutant check, and no review of a plan precedes them.
+Rows X1 to X5 come from the review of the sixth latency attempt (pairless right beats dropped, run starts at
+lane 3, next-run starts past the window, and the fifth attempt's rules), which was read against the
+requirements, the specification and the RTL once a first version of both was written. That review worked
+each suspected fault in simulation on a scratch copy of the bench.
 
 .. list-table::
    :header-rows: 1
@@ -313,20 +317,74 @@ route-15 RTL found while tests were written for the mutant check, and no review 
        four pairs leave 13 cycles after their slot. Shapes 0 x 4 with 3 x 3, 0 x 7 with 5 x 3 and 0 x 14 with
        3 x 8 miss the same way, and a sweep of 69,255 such joins found 1,342 that miss.
      - serious
-     - None in this release. Three merge rules (run-end start past pairless right lanes, the consume chain
-       through a carried lane, a first RUN record behind consumed lanes) fix most shapes but not 0 x 7 with
-       5 x 3 or 0 x 14 with 3 x 8 (run record "Wide-key latency: four attempts", attempt 5). A full fix needs
-       pairless right tuples to pass faster than four a cycle, a run record for two right tuples, or a right
-       queue that admits a beat only while the work ahead of it can clear within the bound.
-     - ``+test=slow_mixes`` (listed miss)
+     - Fixed in route-16 (sixth latency attempt): pairless right beats are dropped from the right queue before
+       they reach the view, and the fifth attempt's three rules are kept (specification, section Merge, runs
+       and the run buffer). The four joins leave every pair within 8 to 10 cycles of its slot, and the sweep
+       has no join late (longest 12 cycles, 64 joins of 69,255).
+     - ``+test=slow_mixes``, ``+test=sweep``
    * - _`W2`
      - Back-to-back 3 x 1 keys, and 1 x 1 keys alternating with 2 x 1 keys: 3.000 pairs a cycle. Three 1 x 1
        keys then a 2 x 1 or a 4 x 1 key, repeated: 3.750 and 3.500. The key of two to four left tuples waits at
        left lanes 3 and 4 until it reaches lane 2, or takes the run path, and the specification's 3.9 pairs a
        cycle for keys of many left tuples and one right tuple does not say how many.
      - moderate
-     - None in this release. The latency bound holds in these joins (9 cycles at most).
-     - ``+test=slow_mixes`` (listed miss)
+     - Fixed in route-16: runs start at lane 3 when the key has one right tuple in view, and COLLECT's next-run
+       start goes past the window's lanes. Keys of L left tuples and one right tuple, L from 2 to 8, run at
+       3.9 pairs a cycle or more, back to back and between 1 x 1 keys.
+     - ``+test=slow_mixes`` (rate-checked joins for L from 2 to 8)
+   * - _`X1`
+     - An unmapped right value straight behind a dropped beat of absent keys, with the left code that the
+       absent keys passed still at ``L0``. The drop skips mapped right tuples without moving the key of the
+       last mapped right tuple consumed, which is the unmapped head's bound, so the head is compared with that
+       left code: a wrong ``PREFIX_TIE`` (tied with code 1001 where 1002 was due), a spurious one, or one with
+       a held run's code in RUN. Two seeds of 1,200 of the random run showed it.
+     - serious
+     - A beat is dropped only when slot 3 holds a beat whose first tuple is mapped, so a mapped tuple behind the
+       dropped keys is consumed, and moves the bound, before any later unmapped head is compared
+       (specification, sections Bounds and Merge, runs and the run buffer). The three directed joins failed on
+       the first version and pass on route-16's RTL.
+     - ``+test=drops`` (directed joins "tie behind a dropped beat", "no tie behind a dropped beat", "run code
+       behind a dropped beat")
+   * - _`X2`
+     - The first version judged the beat in slot 3 and kept the verdict in a flag that moved with the beat,
+       so that the drop came from a register alone. A beat often reaches slot 2 before the left view has passed
+       its keys, and the sweep kept 14 joins late at 13 cycles (0 x 6 and 0 x 7 keys with 3 x 7 keys).
+     - serious
+     - The beat in slot 2 is judged directly, from registers, in the cycle of the drop. The sweep has no join
+       late on route-16's RTL. The key compare then sits ahead of the queue's slot enables, and the ring's
+       pointer sums were reordered to keep the clock (run record "Wide-key latency attempts", attempt 6).
+     - ``+test=sweep``
+   * - _`X3`
+     - The committed runs barely used the drop: none while the match register was held and none followed by an
+       unmapped tuple, which is why X1 escaped. A mutant that leaves the held run's key out of the verdict
+       passed every run, though a 6 x 40 key followed by 1 x 1 keys then loses pairs.
+     - moderate
+     - New directed joins and a random part rich in right keys without left tuples, with unmapped values behind
+       them and the output held. On scratch copies of the RTL, a verdict without the run's key loses 144 of 251
+       pairs in the 6 x 40 join, and a drop without the mapped tuple behind it gives the wrong ties of X1. The
+       bench cannot count drops (sign-off refuses a bench that reaches inside the design), so a design that never
+       drops passes ``+test=drops``, and the slow mixes and the sweep's part in the list fail instead.
+     - ``+test=drops``, ``+test=slow_mixes``, ``+test=sweep +sweep_parts=32``
+   * - _`X4`
+     - No committed run needed the fifth attempt's first record in RUN behind right lanes below the run's key,
+       so a mutant that removes it survived.
+     - minor
+     - On route-16's RTL a join of 0 x 8 and 5 x 3 keys (28 keys) runs at 3.962 pairs a cycle with the rule and
+       3.889 without it, within the bound both ways (9 and 10 cycles). The merge rules give 3.9, so the join is
+       held to it, although the specification states no rate for these shapes.
+     - ``+test=slow_mixes``
+   * - _`X5`
+     - The latency run's 30 random joins pass at their committed seed only. Over seeds 1 to 60 the route-15
+       RTL leaves pairs 13 or 14 cycles after their slot at 22 seeds, and the first version of route-16's RTL
+       at 19. The late joins are random mixes of small keys (zero to three left and right tuples, with keys
+       without left or without right tuples) and the mix of 1 x 1, 1 x n and n x 1 keys, where the merge stage
+       runs below four pairs a cycle near the end of the streams.
+     - serious
+     - Partly fixed: a run whose key has no right tuple now ends in COLLECT without a record (specification,
+       section Merge, runs and the run buffer), and route-16's RTL leaves pairs 13 cycles after their slot at
+       12 seeds of 60, none at 14. The rest is open. The committed latency run keeps seed 1, and the sign-off
+       does not see the other seeds.
+     - not covered (open)
 
 The review of the fourth attempt also raised five minor points, all corrected in the text: a carry is made in
 MERGE only and never in a cycle that could start a run; the COLLECT next-run start still takes a key of two

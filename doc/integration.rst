@@ -580,10 +580,11 @@ What was not checked
   functional mode covers it.
 - The netlist simulations of scan and BIST run without timing. No simulation with back-annotated delays was
   made.
-- The die of 38,280 um2 meets the goal of 38,300 um2. The sign-off stays open on the run ``+test=slow_mixes``
-  of the testbench: joins that alternate keys without left tuples with keys of several left and right tuples
-  leave pairs 13 cycles after their output slot against 12, and keys of two to four left tuples and one right
-  tuple run at 3.0 to 3.75 pairs a cycle against 3.9. A host that sends such mixes must allow one more cycle
-  of pair latency and the lower rate. The coverage and mutant checks, which need every run to pass, are open
-  for the same reason.
+- The die of route-16 is 180.4 x 216.0 um (38,969 um2), over the goal of 38,300 um2 at the same 53%
+  utilization, because the sixth latency attempt adds about 2,000 cells to the merge stage and the right queue.
+  The goal stays listed as open.
+- The 12-cycle pair latency holds in the sign-off's runs, in the slow mixes and in the sweep of keys without left
+  tuples, but not in every random mix of small keys: over seeds 1 to 60 of the latency run's random joins,
+  pairs leave 13 cycles after their output slot at 12 seeds. A host that sends such mixes must allow one more
+  cycle of pair latency.
 - Nothing has been made in silicon.

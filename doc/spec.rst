@@ -951,10 +951,12 @@ The latency run holds its other long joins to the same figure: back-to-back 3 x 
 7 x 1 and 2 x 8 keys, 1 x 1, 1 x 1 and 5 x 2 keys repeated, 1 x 1 and 2 x 2 keys repeated (4.000, 4.000,
 3.988, 3.956 and 4.000 pairs a cycle at route-15), and groups of 1 x 2, 1 x 1, 2 x 1, three 1 x 1 keys and a
 right tuple without a partner, whose 2 x 1 key is carried from right lane 3 (3.972 on the RTL of route-15).
-Keys of two to four left tuples and one right tuple, back to back or between one-to-one keys, run at 3.0 to
-3.75 pairs a cycle on that RTL, and joins that alternate keys without left tuples with keys of several left and
-right tuples leave pairs 13 cycles after their slot. Both are listed misses of the run ``+test=slow_mixes``
-(design review rows W1 and W2).
+Keys of L left tuples and one right tuple, for L from 2 to 8, back to back and between one-to-one keys, are
+held to the same 3.9 pairs a cycle in the run ``+test=slow_mixes``, and joins that alternate keys without left
+tuples with keys of several left and right tuples are held to the bound there and in the run ``+test=sweep``
+(design review rows W1 and W2). The bound is not met in every random mix of small keys: over seeds 1 to 60 of
+the latency run's random joins, pairs leave 13 cycles after their slot at 12 seeds (design review row X5).
+The committed latency run keeps seed 1.
 
 The second condition matters where the key ranges of the two streams advance at different rates. One stream
 then backs up in its queue, and a tuple that enters behind that backlog waits for up to five left beats or

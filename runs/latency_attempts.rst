@@ -1,11 +1,12 @@
-Wide-key latency: four attempts
-===============================
+Wide-key latency attempts
+=========================
 
 The latency run (``+test=latency``) holds every pair of mapped codes to 12 cycles after its output slot, in
 joins whose streams are never held by the bench, and measures each wide join's rate against 3.9 pairs a
 cycle. It failed from when it was written until the fourth attempt. The first attempt landed with route-10, the
-second with route-12, the third was measured in simulation and not landed, and the fourth lands with route-15. All figures below are
-from ``+test=latency`` with seed 1 on the RTL named in each row.
+second with route-12, the third was measured in simulation and not landed, and the fourth lands with route-15.
+The fifth was measured and not landed, and the sixth lands with route-16. All figures below are from the bench
+with seed 1 on the RTL named in each row.
 
 Attempt 1: cross-key packing
 ----------------------------
@@ -421,3 +422,248 @@ right tuples faster than four a cycle (for example dropping queued right beats t
 head) or a run record that pairs two right tuples, which change the match register, the record queue and the
 packer. A right queue that accepts a beat only while the work ahead of it can clear within the bound is the
 other way. Each is an architecture change.
+
+Attempt 6: pairless beats dropped, lane-3 starts, next runs past the window
+---------------------------------------------------------------------------
+
+The sixth attempt was written into the specification first (section Merge, runs and the run buffer, and the
+cycle tables in section Slow mixes, cycle by cycle), then measured on a scratch copy of the RTL with each
+change switched on alone and all together. Four changes were measured:
+
+- Pairless right beats are dropped. The beat in the right queue's slot 2, past every view, is judged from
+  registers against the left view and the held run's key, and dropped when none of its tuples can have a
+  partner. Keys without left tuples then pass at up to eight tuples a cycle once the queue backs up.
+- Runs start at lane 3 when the key has exactly one right tuple in view, followed by a larger key or the end.
+- COLLECT's next-run start also goes past left lanes that the window consumes in the same cycle, and the ring
+  takes the new run's rows straight after the collected ones.
+- The fifth attempt's three rules, unchanged.
+
+Each cell gives the longest cycles after the slot and the rate, from the bench's pattern joins with seed 1 (the
+shapes of the run ``+test=slow_mixes``, and L x 1 joins for L from 2 to 8 in a scratch copy of the bench). The
+joins of the first four rows are not rate-checked, and the rest are held to 3.9 pairs a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - join
+     - route-15 RTL
+     - lane-3 start
+     - fifth attempt's rules
+     - next-run start past the window
+     - pairless beats dropped
+     - all four, first version
+     - route-16
+   * - 0x3 and 5x3
+     - 13, 3.750 (4 late)
+     - 13, 3.750 (4 late)
+     - 9, 3.962
+     - 13, 3.750 (4 late)
+     - 13, 3.750 (4 late)
+     - 9, 3.962
+     - 9, 3.962
+   * - 0x4 and 3x3
+     - 13, 3.000 (7 late)
+     - 13, 3.000 (7 late)
+     - 8, 3.971
+     - 13, 3.000 (7 late)
+     - 13, 3.253 (5 late)
+     - 8, 3.971
+     - 8, 3.971
+   * - 0x7 and 5x3
+     - 13, 3.750 (4 late)
+     - 13, 3.750 (4 late)
+     - 13, 3.750 (4 late)
+     - 13, 3.750 (4 late)
+     - 13, 3.750 (4 late)
+     - 9, 3.962
+     - 10, 3.962
+   * - 0x14 and 3x8
+     - 13, 3.000 (24 late)
+     - 13, 3.000 (24 late)
+     - 13, 3.000 (24 late)
+     - 13, 3.000 (24 late)
+     - 9, 3.789
+     - 9, 3.789
+     - 10, 3.600
+   * - 3x1
+     - 9, 3.000
+     - 8, 3.956
+     - 9, 3.000
+     - 9, 3.000
+     - 9, 3.000
+     - 8, 3.956
+     - 8, 3.956
+   * - 1x1 and 2x1
+     - 9, 3.000
+     - 9, 3.934
+     - 9, 3.000
+     - 9, 3.000
+     - 9, 3.000
+     - 9, 3.934
+     - 9, 3.934
+   * - 1x1, 1x1, 1x1 and 2x1
+     - 9, 3.750
+     - 9, 3.947
+     - 9, 3.750
+     - 9, 3.750
+     - 9, 3.750
+     - 9, 3.947
+     - 9, 3.947
+   * - 1x1, 1x1, 1x1 and 4x1
+     - 9, 3.500
+     - 9, 3.962
+     - 9, 3.500
+     - 9, 3.500
+     - 9, 3.500
+     - 9, 3.962
+     - 9, 3.962
+   * - 2 x 1, back to back (120 keys)
+     - 8, 4.000
+     - 8, 4.000
+     - 8, 4.000
+     - 8, 4.000
+     - 8, 4.000
+     - 8, 4.000
+     - 8, 4.000
+   * - 3 x 1, back to back (120 keys)
+     - 9, 3.000
+     - 8, 3.913
+     - 9, 3.000
+     - 9, 3.000
+     - 9, 3.000
+     - 8, 3.913
+     - 8, 3.913
+   * - 4 x 1, back to back (120 keys)
+     - 8, 4.000
+     - 8, 4.000
+     - 8, 4.000
+     - 8, 4.000
+     - 8, 4.000
+     - 8, 4.000
+     - 8, 4.000
+   * - 5 x 1, back to back (120 keys)
+     - 8, 4.000
+     - 8, 4.000
+     - 8, 4.000
+     - 8, 4.000
+     - 8, 4.000
+     - 8, 4.000
+     - 8, 4.000
+   * - 6 x 1, back to back (120 keys)
+     - 8, 4.000
+     - 8, 4.000
+     - 8, 4.000
+     - 8, 4.000
+     - 8, 4.000
+     - 8, 4.000
+     - 8, 4.000
+   * - 7 x 1, back to back (120 keys)
+     - 8, 4.000
+     - 8, 4.000
+     - 8, 4.000
+     - 8, 4.000
+     - 8, 4.000
+     - 8, 4.000
+     - 8, 4.000
+   * - 8 x 1, back to back (120 keys)
+     - 8, 4.000
+     - 8, 4.000
+     - 8, 4.000
+     - 8, 4.000
+     - 8, 4.000
+     - 8, 4.000
+     - 8, 4.000
+   * - 1 x 1 and 2 x 1, alternating (160 keys)
+     - 9, 3.000
+     - 9, 3.934
+     - 9, 3.000
+     - 9, 3.000
+     - 9, 3.000
+     - 9, 3.934
+     - 9, 3.934
+   * - 1 x 1 and 3 x 1, alternating (160 keys)
+     - 8, 4.000
+     - 8, 4.000
+     - 8, 4.000
+     - 8, 4.000
+     - 8, 4.000
+     - 8, 4.000
+     - 8, 4.000
+   * - 1 x 1 and 4 x 1, alternating (160 keys)
+     - 9, 3.306
+     - 9, 3.306
+     - 9, 3.306
+     - 8, 3.960
+     - 9, 3.306
+     - 8, 3.960
+     - 8, 3.960
+   * - 1 x 1 and 5 x 1, alternating (160 keys)
+     - 10, 2.981
+     - 10, 2.981
+     - 10, 2.981
+     - 8, 3.967
+     - 10, 2.981
+     - 8, 3.967
+     - 8, 3.967
+   * - 1 x 1 and 6 x 1, alternating (160 keys)
+     - 9, 3.478
+     - 9, 3.478
+     - 9, 3.478
+     - 9, 3.944
+     - 9, 3.478
+     - 9, 3.944
+     - 9, 3.944
+   * - 1 x 1 and 7 x 1, alternating (160 keys)
+     - 8, 3.975
+     - 8, 3.975
+     - 8, 3.975
+     - 8, 3.975
+     - 8, 3.975
+     - 8, 3.975
+     - 8, 3.975
+   * - 1 x 1 and 8 x 1, alternating (160 keys)
+     - 9, 3.564
+     - 9, 3.564
+     - 9, 3.564
+     - 9, 3.956
+     - 9, 3.564
+     - 9, 3.956
+     - 9, 3.956
+
+No change alone fixes both rows of the design review. The lane-3 start fixes 3 x 1 keys and 1 x 1 with 2 x 1,
+the next-run start past the window fixes 1 x 1 keys alternating with 4 x 1 to 8 x 1 keys, the fifth attempt's
+rules fix 0 x 3 with 5 x 3 and 0 x 4 with 3 x 3, and only the dropped beats fix 0 x 14 with 3 x 8. Together
+every join above is within 10 cycles of its slot, and each rate-checked join runs at 3.913 pairs a cycle or
+more. The other bench runs (throughput, cases, latency, both random runs) passed with every variant, and the
+latency run's rates did not fall: its mixed join stays at 3.935 pairs a cycle and its worst at 12 cycles.
+
+The sweep of the family (absent keys of 0 to 14 right tuples alternating with keys of 2 to 10 left and 2 to 10
+right tuples, 4 to 60 keys, 69,255 joins) found 1,342 joins late on the route-15 RTL, 279 of them at 14 cycles,
+and none on route-16's RTL, the longest 12 cycles after the slot in 64 joins. The bench's ``+test=sweep`` now
+runs it.
+
+The design review of the first version (rows X1 to X5) changed it in three ways:
+
+- A version that judged the beat in slot 3 and kept the verdict in a flag moving with the beat, so that the
+  drop came from a register alone, left 14 joins of the sweep late at 13 cycles (0 x 6 and 0 x 7 keys with
+  3 x 7 keys), because a beat often reaches slot 2 before the left view has passed its keys. The beat in slot 2
+  is now judged directly (row X2).
+- A drop skips mapped keys without moving the bound of an unmapped right head, so an unmapped value straight
+  behind a dropped beat was compared with a left code that the dropped keys had passed, and gave a wrong or a
+  spurious ``PREFIX_TIE`` (row X1, two random seeds of 1,200 and three directed joins). A beat is now dropped
+  only when a mapped tuple follows it in slot 3. The sweep stays clean with that condition.
+- The latency run's random joins pass at seed 1 only. Over seeds 1 to 60, the route-15 RTL leaves pairs 13 or 14
+  cycles after their slot at 22 seeds and the first version at 19 (row X5). Traces of the late joins showed
+  keys of several left tuples and no right tuple that took the run path and then a RUN cycle for a record that
+  only freed the run. Such a run now ends in COLLECT and gives its entries back, with no record, and route-16's
+  RTL leaves pairs 13 cycles after their slot at 12 seeds of 60, none at 14. The rest are random mixes of small
+  keys and the mix of 1 x 1, 1 x n and n x 1 keys, and stay open. A join of 1 x 1 keys alternating with 5 x 0
+  keys (120 keys) gives 13 cycles without the rule and 8 with it.
+
+Timing came from the direct judgement. It puts a key compare ahead of the queue's slot enables, and synthesis
+of the first full version missed the clock by 230 ps by its own estimate, on the ring's occupancy and write
+pointer, whose adders came after the late run start. Each of the three late writes (run start, run-end start,
+carry) now has its sum formed ahead and chosen last. Synthesis of route-16's RTL estimates a 128 ps miss (on a
+path of the pair emitter that the change does not touch, as the estimate relaxes the whole clock once it
+misses), and the tree's repair closed it: 42 ps of setup slack at SS after the tree, 35.6 ps after routing.
+Synthesis gives 60,475 cells against 58,428 for route-15.

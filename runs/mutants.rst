@@ -1,6 +1,57 @@
 Mutant survivors: tests and proofs
 ==================================
 
+Route-16's RTL
+--------------
+
+The sixth latency attempt changed the merge stage and the right queue. A run of ``signoff run ... --only
+bench,coverage,mutants`` on a clean clone of the route-16 RTL with the bench of that time drew the same 52
+mutants as route-15 and caught 26 of 30, with one proved equivalent and one set aside, and 20 of 20 in control
+logic. Lines were 99.86% covered and branches 99.35%. The survivors are those of route-15, numbered as in its
+``mutants.csv``, and each was worked again on the new RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - no.
+     - mutation
+     - answer on route-16's RTL
+   * - 1
+     - ``mask_block[j]`` stuck at 0 in one unrolled copy
+     - lane 0: the induction proof passes again (sby PASS, 139 s) and its negative case fails (6 s); lane 3,
+       applied by hand: the latency run's groups of 1 x 2, 1 x 1, 2 x 1, three 1 x 1 keys and a pairless right
+       tuple fall to 3.429 pairs a cycle, BENCH FAIL, as on route-15
+   * - 21
+     - ``r_run_equal[4]`` inverted in the copy ``j == 3`` of ``first_lane``
+     - no longer killed by the 8-key join of 0 x 10 and 5 x 3 keys (10 cycles on the mutant, 9 on the RTL);
+       killed by a new join of the latency run (below)
+   * - 25
+     - ``record_left_run`` stuck at 1 after ``if (single_done)``
+     - the induction proof passes again (sby PASS, 133 s), and its negative case fails (16 s)
+   * - 31
+     - the rank test of ``split_pick`` stuck at 0 in one unrolled copy
+     - ``make mutant-proofs`` passes again: both equivalence verdicts for
+       ``checks/mutants/split_pick_lane1_left3.patch``
+
+The patches and the two induction miters were brought up to the new RTL: the miters take the new ports of the
+merge stage (the queued beat that the right queue may drop) as free inputs and compare the new output, and the
+patches changed only their line numbers and context.
+
+21: the first record, again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant loses the first record when a run's first right tuples sit in right lanes 3 and 4 as its collection
+ends, so that record comes one RUN cycle later. Pairs do not change. On route-16's RTL the dropped beats take
+most keys without left tuples out of the window, so the sweep of 69,255 joins (absent keys of 0 to 14 right
+tuples, keys of 2 to 10 left and right tuples) has no late join on the mutant either. It shows the lost cycle
+in rate: 307 joins of the sweep run at 3.9 pairs a cycle or more on the RTL and below on the mutant. The
+longest of the family, 56 keys of 0 x 10 and 5 x 3, now ends the latency run, held to 3.9 pairs a cycle as the
+carry join for survivor 1 is, since the rate follows from the merge rules. Unchanged RTL: ``longest 9 cycles
+after the slot ... 3.962 pairs a cycle``, BENCH PASS. Mutant, applied by hand::
+
+  ERROR [latency] cycle 6205: latency join 0x10 and 5x3, alternating, 56 keys: 3.684 pairs a cycle, below 3.9
+  BENCH FAIL
+
 Route-15's RTL
 --------------
 

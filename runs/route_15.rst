@@ -3,7 +3,7 @@ Route-15: the fourth latency attempt to GDS
 
 Route-15 is the closing layout. It is built from the RTL of commit 11aec52 (``RUN_DEPTH`` 24, the record
 queue, the carried remainder, the first record at the end of collection and run starts at lane 2, recorded in
-"Wide-key latency: four attempts") with the flow of commit 716295d, which differs from route-14's only in the
+"Wide-key latency attempts") with the flow of commit 716295d, which differs from route-14's only in the
 scan chain limit. Each route was built from synthesis to GDS with ``make synth gds`` on 8 threads in three
 and a half to four minutes, and route-15 was signed off whole from a clean clone with ``make signoff
 SIGNOFF_ARGS="--record -j 12"``.
@@ -133,7 +133,7 @@ Sign-off of commit 02d59c4
 The specification now sets the die-area goal at 38,300 um2, the 53% outline of this netlist, so the goal
 passes (38,279 um2). Commit 02d59c4 adds the run ``+test=slow_mixes``, eight joins that probes of this RTL found
 below the specification (design review rows W1 and W2, "Backlog at the end of a stream" in the run record
-"Wide-key latency: four attempts"), as a listed miss. A clean clone of that commit was built and signed off
+"Wide-key latency attempts"), as a listed miss. A clean clone of that commit was built and signed off
 whole with ``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 10"`` in 67 minutes. The layout, its figures and
 the recorded ``runs/signoff.csv`` are the same as route-15's above::
 
