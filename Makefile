@@ -55,6 +55,7 @@ include checks/dft.mk
 include checks/mbist.mk
 include flow/views.mk
 include checks/mutants.mk
+include tools/units.mk
 
 # SYNTHESIS
 # Synthesis and the equivalence reference both read a copy of the RTL taken when the stamp is made, so that
