@@ -667,3 +667,44 @@ carry) now has its sum formed ahead and chosen last. Synthesis of route-16's RTL
 path of the pair emitter that the change does not touch, as the estimate relaxes the whole clock once it
 misses), and the tree's repair closed it: 42 ps of setup slack at SS after the tree, 35.6 ps after routing.
 Synthesis gives 60,475 cells against 58,428 for route-15.
+
+The flat netlist names no unit for its logic, so the growth was split by a synthesis with every module kept in
+place (``make synth-units``), run on route-16's RTL and on a copy holding route-15's. Kept borders put both
+totals about 1.2% above the flat netlists' areas (18,290 and 17,984 um2), and the difference is nearly the same
+(328 against 306 um2). Units whose area moved by more than 0.5 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - route-15 RTL
+     - route-16 RTL
+     - change
+   * - ``u_merge_core``
+     - 7,408 cells, 946.9 um2
+     - 8,993 cells, 1,144.0 um2
+     - +197.1 um2
+   * - ``u_right_window`` (right queue)
+     - 10,803 cells, 1,652.4 um2
+     - 11,339 cells, 1,763.7 um2
+     - +111.3 um2
+   * - ``u_output_packer``
+     - 6,276 cells, 968.9 um2
+     - 6,618 cells, 983.3 um2
+     - +14.4 um2
+   * - ``u_left_window``
+     - 6,984 cells, 1,063.7 um2
+     - 7,106 cells, 1,068.6 um2
+     - +4.9 um2
+   * - ``u_run_buffer``, ``u_exception_queue``
+     - 1,971.3 um2 together
+     - 1,971.4 um2 together
+     - +0.9 and -0.8 um2
+   * - whole block
+     - 61,553 cells, 18,176.6 um2
+     - 64,090 cells, 18,504.4 um2
+     - +327.8 um2
+
+The output packer and the left window did not change, so their 19 um2 is synthesis noise of a changed
+neighbourhood. The growth is logic: the registers of both units stay within 0.5 um2. The die-area goal stays
+open at 38,969 um2 against 38,300 (``signoff/pending``).
