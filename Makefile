@@ -5,7 +5,7 @@ PYTHON ?= python3
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth eq eq-placed sim sweep signoff ci-flow FORCE
+.PHONY: all synth eq eq-placed sim sweep latency-seeds signoff ci-flow FORCE
 
 all: synth eq sim layout
 
@@ -167,6 +167,32 @@ $(SWEEP_DIR)/pass: $(SWEEP_DIR)/inputs.sha
 	@touch $@
 
 sweep: $(SWEEP_DIR)/pass
+
+# LATENCY RUN OVER SEEDS
+# The bench list runs the latency run at seed 1. Here it runs at seeds 1 to LATENCY_SEEDS, four at a time, and
+# checks/latency_seeds.py reads every log: a late pair or a join below its rate fails, unless the key below
+# stands in signoff/pending. A random join that the bench cannot time (a right beat with a bank conflict or an
+# unmapped code) is reported and not judged.
+LATENCY_SEEDS_DIR := build/sim/latency_seeds
+LATENCY_SEEDS := 60
+LATENCY_SEEDS_KEY := $(TOP):latency_seeds
+
+$(LATENCY_SEEDS_DIR)/inputs.sha: FORCE
+	@test -n "$(BENCH_TOP)" || { echo "design.json gives no bench"; exit 1; }
+	$(call content_stamp,$(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS) checks/latency_seeds.py signoff/pending,\
+		$(LATENCY_SEEDS) $(TOOL_VERSIONS))
+
+$(LATENCY_SEEDS_DIR)/report.txt: $(LATENCY_SEEDS_DIR)/inputs.sha
+	@rm -f $@ $(LATENCY_SEEDS_DIR)/seed*.log
+	printf '%s\n' $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) > $(LATENCY_SEEDS_DIR)/files.f
+	@seq 1 $(LATENCY_SEEDS) | xargs -P 4 -I SEED sh -c '$(call sim_run,$(LATENCY_SEEDS_DIR)/files.f,$(BENCH_TOP),\
+		+test=latency +seed=SEED +period_ns=$(SIM_PERIOD_NS)) < /dev/null > $(LATENCY_SEEDS_DIR)/seedSEED.log 2>&1; true'
+	$(PYTHON) checks/latency_seeds.py --logs $(LATENCY_SEEDS_DIR) --seeds $(LATENCY_SEEDS) --pending signoff/pending \
+		--key $(LATENCY_SEEDS_KEY) > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+latency-seeds: $(LATENCY_SEEDS_DIR)/report.txt
 
 # SIGN-OFF
 # CI takes the flow through global placement; layout.mk builds the placed design and names the project's

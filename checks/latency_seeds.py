@@ -1,0 +1,120 @@
+#!/usr/bin/env python3
+"""The latency run at many seeds: late pairs, slow joins and joins the bench could not time, by seed."""
+import argparse
+import re
+import sys
+from pathlib import Path
+
+LATE = re.compile(r"ERROR \[latency\] cycle \d+: join (\d+) pair \d+ \(left code \d+\): out in cycle \d+, "
+                  r"(\d+) cycles after its slot")
+SLOW = re.compile(r"ERROR \[latency\] cycle \d+: latency join (.+): ([\d.]+) pairs a cycle, below ([\d.]+)$")
+UNTIMED_SUMMARY = re.compile(r"ERROR \[latency\] cycle \d+: latency: joins that missed the no-stall conditions$")
+UNTIMED = re.compile(r"join (\d+): not timed \(")
+OVER = re.compile(r"join (\d+): \d+ pairs over the latency limit$")
+NAMED = re.compile(r"latency join (.+?): \d+ keys, ")
+RANDOM = re.compile(r"latency: (\d+) joins timed, (\d+) not timed")
+SHAPES = ["1 x 1-8", "1-8 x 1", "0-3 x 0-3", "1 x 1 with gaps", "0-2 x 1-6", "1 x fixed fan-out"]
+
+
+def read_log(path):
+    result = {"late": {}, "slow": [], "untimed": [], "random_joins": None, "end": None, "other": [], "named": []}
+    for line in path.read_text(errors="replace").splitlines():
+        line = line.rstrip()
+        late = LATE.search(line)
+        slow = SLOW.search(line)
+        if late:
+            join = int(late.group(1))
+            result["late"][join] = max(result["late"].get(join, 0), int(late.group(2)))
+        elif slow:
+            result["slow"].append(f"{slow.group(1).strip()} at {slow.group(2)}")
+        elif UNTIMED_SUMMARY.search(line):
+            pass
+        elif line.startswith("ERROR"):
+            result["other"].append(line)
+        untimed = UNTIMED.match(line)
+        if untimed:
+            result["untimed"].append(int(untimed.group(1)))
+        named = NAMED.match(line)
+        if named:
+            result["named"].append(named.group(1).strip())
+        random_joins = RANDOM.match(line)
+        if random_joins:
+            result["random_joins"] = int(random_joins.group(1)) + int(random_joins.group(2))
+        if line in ("BENCH PASS", "BENCH FAIL"):
+            result["end"] = line
+    return result
+
+
+def describe(join, log):
+    if join < log["random_joins"]:
+        return f"random join {join} ({SHAPES[join % 6]})"
+    index = join - log["random_joins"]
+    if index < len(log["named"]):
+        return f"join {join} ({log['named'][index]})"
+    return f"join {join}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--logs", type=Path, required=True)
+    parser.add_argument("--seeds", type=int, required=True)
+    parser.add_argument("--pending", type=Path, required=True)
+    parser.add_argument("--key", required=True)
+    args = parser.parse_args()
+
+    late_seeds = []
+    slow_seeds = []
+    untimed_seeds = []
+    errors = []
+    worst = 0
+    for seed in range(1, args.seeds + 1):
+        path = args.logs / f"seed{seed}.log"
+        if not path.is_file():
+            errors.append(f"seed {seed}: no log {path}")
+            continue
+        log = read_log(path)
+        if log["end"] is None:
+            errors.append(f"seed {seed}: the run did not end with the bench's verdict ({path})")
+            continue
+        if log["random_joins"] is None:
+            errors.append(f"seed {seed}: no summary of the random joins ({path})")
+            continue
+        for line in log["other"]:
+            errors.append(f"seed {seed}: {line}")
+        if log["late"]:
+            late_seeds.append(seed)
+            worst = max(worst, max(log["late"].values()))
+            joins = ", ".join(f"{describe(join, log)} at {cycles}"
+                              for join, cycles in sorted(log["late"].items()))
+            print(f"seed {seed}: late pairs in {joins} cycles")
+        if log["slow"]:
+            slow_seeds.append(seed)
+            print(f"seed {seed}: below the rate in {'; '.join(log['slow'])}")
+        if log["untimed"]:
+            untimed_seeds.append(seed)
+            joins = ", ".join(describe(join, log) for join in log["untimed"])
+            print(f"seed {seed}: not timed (a right beat with a bank conflict or an unmapped code): {joins}")
+        if log["end"] == "BENCH FAIL" and not (log["late"] or log["slow"] or log["untimed"] or log["other"]):
+            errors.append(f"seed {seed}: BENCH FAIL without a reason that this script reads ({path})")
+
+    print(f"latency run at seeds 1 to {args.seeds}: {len(late_seeds)} with late pairs (longest {worst} cycles "
+          f"after the slot), {len(slow_seeds)} with a join below its rate, {len(untimed_seeds)} with random "
+          f"joins that the bench could not time, which are not judged")
+    if errors:
+        print("\n".join(errors))
+        print("LATENCY SEEDS ERROR")
+        return 1
+    if not late_seeds and not slow_seeds:
+        print("LATENCY SEEDS PASS")
+        return 0
+    listed = args.pending.is_file() and any(
+        line.split()[:1] == [args.key] for line in args.pending.read_text().splitlines())
+    if listed:
+        print(f"LATENCY SEEDS LISTED MISS ({args.key} in {args.pending})")
+        return 0
+    print("LATENCY SEEDS FAIL")
+    return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
