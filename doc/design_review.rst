@@ -377,14 +377,29 @@ each suspected fault in simulation on a scratch copy of the bench.
      - The latency run's 30 random joins pass at their committed seed only. Over seeds 1 to 60 the route-15
        RTL leaves pairs 13 or 14 cycles after their slot at 22 seeds, and the first version of route-16's RTL
        at 19. The late joins are random mixes of small keys (zero to three left and right tuples, with keys
-       without left or without right tuples) and the mix of 1 x 1, 1 x n and n x 1 keys, where the merge stage
-       runs below four pairs a cycle near the end of the streams.
+       without left or without right tuples) and the mix of 1 x 1, 1 x n and n x 1 keys, where the unit
+       drains a backlog below four pairs a cycle near the end of the streams.
      - serious
      - Partly fixed: a run whose key has no right tuple now ends in COLLECT without a record (specification,
        section Merge, runs and the run buffer), and route-16's RTL leaves pairs 13 cycles after their slot at
-       12 seeds of 60, none at 14. The rest is open. The committed latency run keeps seed 1, and the sign-off
-       does not see the other seeds.
-     - not covered (open)
+       12 seeds of 60, none at 14, and runs the mix at 3.898 pairs a cycle at one seed. Traces of all 15 late
+       joins give two causes. In both, the streams were held for most of the join, so the excused pairs sit
+       at the bound and the first pairs that are not excused have no slack left; one output beat of fewer
+       than four pairs in the drain then gives 13 cycles. In the small-key mixes the short beats come from the
+       merge stage: a key of three left tuples in lanes 2 to 4 takes the run path at three pairs a cycle (8
+       of 9 joins), and a split last right tuple is not carried while a key behind it could start a run at
+       lane 3, which leaves a cycle of one pair. In the mix of wide keys the merge stage is ahead and the
+       record queue holds records, but a beat draws on two records at most, so a one- or two-pair window
+       record made beside a run start at lane 1 leaves a beat of two or three pairs while the run record
+       waits behind it. Directed joins reproduce both (3x3, 3x0, 2x2, 0x3, 2x2, 0x3, 0x3, 1x3, 1x2, 1x2, 2x1,
+       3x3, 3x3, 3x1, 2x0, 2x2 at 3.000 pairs a cycle; and 1x10, 22x1, seven 1x1, 17x1, 1x1, 1x14, 1x17,
+       10x1, 1x1, 13x1, 1x16, 10x1). A fix needs a third record in a beat (pair path), a lane-3 start that
+       yields to a carry, and a second left lookahead tuple (merge decision), none of which was built. At 22
+       other seeds a random join of shape 2 or 3 holds a right beat with a bank conflict (two codes eight
+       apart, where keys without right tuples leave a gap), which the bench cannot time; timed with that
+       condition relaxed in a probe copy of the bench, none of those 26 joins has a late pair.
+     - ``make latency-seeds`` (listed miss ``merge_join:latency_seeds`` in ``signoff/pending``); the
+       directed joins are not in the bench (open)
 
 The review of the fourth attempt also raised five minor points, all corrected in the text: a carry is made in
 MERGE only and never in a cycle that could start a run; the COLLECT next-run start still takes a key of two

@@ -708,3 +708,40 @@ totals about 1.2% above the flat netlists' areas (18,290 and 17,984 um2), and th
 The output packer and the left window did not change, so their 19 um2 is synthesis noise of a changed
 neighbourhood. The growth is logic: the registers of both units stay within 0.5 um2. The die-area goal stays
 open at 38,969 um2 against 38,300 (``signoff/pending``).
+
+Misses left by attempt 6
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two targets of the attempt are missed, and both stay listed in ``signoff/pending``: the die-area goal above,
+and the bound at seeds of the latency run other than the committed one (design review row X5). ``make
+latency-seeds`` runs the latency run of the current bench at seeds 1 to 60, here on route-16's RTL and on a
+copy holding route-15's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - latency run, seeds 1 to 60
+     - route-15 RTL
+     - route-16 RTL
+   * - seeds with pairs later than 12 cycles after their slot
+     - 22 (longest 14 cycles)
+     - 12 (longest 13 cycles)
+   * - seeds with a join below its rate
+     - 60 (the joins that this attempt fixed, at every seed)
+     - 1 (the mix of 1 x 1, 1 x n and n x 1 keys at 3.898 pairs a cycle)
+   * - seeds with random joins that the bench could not time
+     - 22
+     - 22
+
+Traces of the 15 late joins on route-16's RTL gave the cause. In each, both streams were held for most of the
+join, so the excused pairs leave exactly at the bound, and the pairs that are not excused (those of the
+streams' last beats) have no slack left: a single output beat of fewer than four pairs in the drain then gives
+13 cycles. In the random mixes of small keys the short beats come from the merge stage, mostly from keys of
+three left tuples in lanes 2 to 4, which take the run path at three pairs a cycle, and from a split last right
+tuple that is not carried while a key behind it could start a run at lane 3. In the mix of wide keys the
+merge stage is ahead and records wait in the queue, but a beat draws on two records at most, so a small window
+record made beside a run start at lane 1 leaves a beat of two or three pairs. Directed joins of 16 and 18 keys
+reproduce both (row X5). A fix needs a third record in a beat, a lane-3 start that yields to a carry and a
+second left lookahead tuple; it was not built. The joins that the bench could not time hold a right beat with
+a bank conflict, which keys without right tuples make possible in shapes 2 and 3; with that condition relaxed
+in a probe copy of the bench, none of them has a late pair.

@@ -38,5 +38,20 @@ Whole sign-off::
 
 Clock skew is 41.4 ps at SS and 24.5 ps at FF. The final netlist has 73,400 standard cells, 2.0% of them SLVT
 (3.4% after synthesis). The whole sweep (``make sweep``) passed with no late join of 69,255, longest 12 cycles.
+Static IR drop at the virus's power, from the IR report that ``make signoff`` prints after the run::
+
+    power 35.79 mW: macros 24.15, clock 2.60, logic 9.04
+    rail   drop mV      %  x1.25 mV  x1.25 %     x um     y um  place
+    VDD       3.96   0.63      4.96     0.79    87.75   115.83  die centre
+    VSS       3.94   0.63      4.92     0.78   173.64   151.20  north east
+
+The flow's own final report gives setup +35.6 ps at SS and hold +9.9 ps at FF, with 73,400 cells and 6,785
+taps at 56.9%, no router violation, and global-route overflow of one track on one gcell edge before detailed
+routing. The routed die (``runs/layout.png``, made by ``make run-picture`` from the final database):
+
+.. image:: layout.png
+   :width: 300
+   :alt: route-16, routed
+
 A CI dry run of commit 3fee25c from a clean clone with an empty home folder passed (6 passed, 0 failed, 1,393 s,
 beside the sign-off). The release run was not made, because the sign-off is open on the die-area goal.

@@ -196,3 +196,14 @@ Cells count every instance but the macros and fill, taps and port buffers includ
      - 56.9%
      - 77,491
      - ``route_15.rst``
+   * - route-16
+     - commit ab6ca36, sixth latency attempt
+     - GDS, whole sign-off
+     - +46.7 (sign-off), +35.6 (flow)
+     - 0
+     - +6.0 (sign-off), +9.9 (flow)
+     - 1
+     - 0
+     - 56.9%
+     - 80,185
+     - ``route_16.rst``
