@@ -1,20 +1,21 @@
 Merge-join unit: integration notes
 ==================================
 
-``merge_join`` is handed to chip integration as a hard block of 179.01 x 213.84 um (core 174.69 x 209.52 um)
+``merge_join`` is handed to chip integration as a hard block of 180.41 x 216.00 um (core 176.09 x 211.68 um)
 in ASAP7, with its 12 SRAM macros inside. Signal pins stand on the west, east and south edges, and both
 supplies are pins on M9 over the whole block, where the bumps land. The accelerator places 16 copies, and every
 copy takes the same views.
 
-Every figure below names the run it comes from. Route-15 is the layout that is handed off and put to sign-off,
-built from the RTL of commit 11aec52 (24 run-buffer entries, a 44-entry ring, a queue of six ranked records and
-the carried remainder) with the flow of commit 716295d. A figure of an older run is given only for comparison,
-with its run, and the runs table lists every run.
+Every figure below names the run it comes from. Route-16 is the layout that is handed off. It was built and
+signed off whole from a clean clone of commit fdea3bf, with the RTL of commit ab6ca36 (the sixth latency
+attempt, with 24 run-buffer entries, a 44-entry ring, a queue of six ranked records and the carried remainder)
+and the floorplan fix of commit 5486fd0. A figure of an older run is given only for comparison, with its run,
+and the runs table lists every run.
 
 Outline and pins
 ----------------
 
-The pins below were read from route-15's routed DEF. Positions are pin centres in um from the die's lower
+The pins below were read from route-16's routed DEF. Positions are pin centres in um from the die's lower
 left corner, along the edge (y on the west and east edges, x on the south edge). The north edge carries no
 pin.
 
@@ -31,69 +32,69 @@ pin.
    * - left stream
      - west
      - M4
-     - 194
-     - 106.956 to 137.196
-     - in, ``left_tready`` out
+     - 186
+     - 108.012 to 134.124
+     - in
    * - left stream
      - west
      - M6
-     - 134
-     - 107.024 to 137.104
-     - in
+     - 142
+     - 108.048 to 134.032
+     - in, ``left_tready`` out
    * - right stream
      - west
      - M4
-     - 192
-     - 45.804 to 106.860
+     - 200
+     - 39.756 to 99.948
      - in, ``right_tready`` out
    * - right stream
      - west
      - M6
-     - 135
-     - 45.712 to 106.896
+     - 127
+     - 39.696 to 99.984
      - in
    * - pair stream
      - east
      - M4
-     - 310
-     - 53.484 to 128.268
+     - 319
+     - 58.380 to 129.516
      - out
    * - pair stream
      - east
      - M6
-     - 209
-     - 53.520 to 128.272
+     - 200
+     - 58.384 to 129.552
      - out, ``out_tready`` in
    * - exception channel
      - east
      - M4
      - 75
-     - 139.020 to 148.140
-     - out, ``exc_tready`` in
+     - 140.460 to 149.580
+     - out
    * - exception channel
      - east
      - M6
      - 56
-     - 139.024 to 148.112
-     - out
+     - 140.432 to 149.648
+     - out, ``exc_tready`` in
    * - clock and reset
      - south
      - M5
      - 2
-     - 149.772 to 150.540
+     - 150.924 to 151.692
      - in
    * - TAP
      - south
      - M5
      - 5
-     - 149.964 to 150.444
+     - 151.116 to 151.596
      - in, ``tdo`` out
    * - scan
      - south
      - M5
      - 34
-     - 149.868 to 174.924
-     - ``scan_out`` at 150.636 to 152.460, ``scan_in`` at 151.308 to 174.924
+     - 151.020 to 176.364
+     - ``scan_out`` at 154.188 to 156.108, ``scan_in`` at 151.788 to 176.364
    * - ``VDD``, ``VSS``
      - whole block
      - M9
@@ -110,30 +111,31 @@ the map-bank row:
    * - pin
      - x (um)
    * - ``rst_n``
-     - 149.772
+     - 150.924
    * - ``scan_en``
-     - 149.868
+     - 151.020
    * - ``tck``
-     - 149.964
+     - 151.116
    * - ``tdi``
-     - 150.060
+     - 151.212
    * - ``tdo``
-     - 150.156
+     - 151.308
    * - ``test_mode``
-     - 150.252
+     - 151.404
    * - ``tms``
-     - 150.348
+     - 151.500
    * - ``trst_n``
-     - 150.444
+     - 151.596
    * - ``clk``
-     - 150.540
+     - 151.692
 
 - Pin shapes touch the die edge. They are 0.084 x 0.024 um on M4, 0.069 x 0.032 um on M6 and 0.024 x 0.084 um
   on M5.
 - The pin regions keep 4 um clear of every corner. The south pins may only lie east of the map-bank row, from
-  1 um past the last bank's edge (x 149.71) to 4 um short of the south-east corner. Within those regions the
-  pins were placed where their logic sits, so the bands above are narrower than the regions, except the pair
-  stream's, which fills its region.
+  1 um past the last bank's edge (x 150.86) to 4 um short of the south-east corner (x 176.41). Within those
+  regions the pins were placed where their logic sits, so the west and exception bands above are narrower than
+  their regions. The south pins span their whole region, and the pair stream's band runs from 4.4 um above the
+  bottom of its region (y 54.0 to 129.6) to its top.
 - Inside the block each SRAM has a placement keep-out of 1.0 um in x and 1.08 um in y, which the floorplan
   check holds.
 - The abstract blocks M1 to M8 and the implant layers over the whole outline. M8 holds the block's straps.
@@ -177,9 +179,9 @@ pad feeds the M9 straps of its net that run under it. The pad centres are:
      - VSS
 
 Each rail has eight bumps. The grid ends at y 200 um, so the strip north of y 200 um holds no bump. The pads
-of the column at x 175 um reach 6 um past the east edge, so fewer straps run under them. They are fed at 20
+of the column at x 175 um reach 4.6 um past the east edge, so fewer straps run under them. They are fed at 20
 points for a VDD pad and 30 for a VSS pad, where the other pads have 30 to 40. The feed points number 260 for
-VDD and 280 for VSS. The point farthest from a VDD bump is the north-west corner (84 um), and from a VSS bump
+VDD and 280 for VSS. The point farthest from a VDD bump is the north-west corner (85 um), and from a VSS bump
 the south-west corner (79 um). The feed points under each pad are written into the sign-off configuration
 from the routed layout by a committed script, and sign-off stops when they no longer fit the die. The IR
 figures hold for these bump sites only. A top whose bump grid is offset from the block's corner moves the
@@ -195,7 +197,7 @@ The grid carries nothing else on M8 and M9:
      - straps
    * - M9
      - vertical
-     - 1.6 um wide, 5.4 um pitch per net, VSS 2.6 um west of VDD, from y 2.151 to 211.689 um
+     - 1.6 um wide, 5.4 um pitch per net, VSS 2.6 um west of VDD, from y 2.151 to 213.849 um
    * - M8
      - horizontal
      - 1.6 um wide, 5.4 um pitch per net, VDD from x 4.96 to 173.96 um and VSS from x 2.36 to
@@ -224,7 +226,7 @@ M9. Sign-off holds the block to the whole 3% (2.4% at the virus's own power, the
 section Power and IR), so that limit alone leaves the top nothing. We therefore give the top what the block
 does not use.
 
-Sign-off of route-15's power and IR gives these static drops:
+Sign-off of route-16's power and IR gives these static drops:
 
 .. list-table::
    :header-rows: 1
@@ -234,22 +236,24 @@ Sign-off of route-15's power and IR gives these static drops:
      - at 1.25 times
      - worst point (x, y in um)
    * - VDD
-     - 4.93 mV, 0.78%
-     - 6.16 mV, 0.98%
-     - 176.61, 126.63, the output buffer of ``out_tdata[153]`` at the east edge, by tail store 3
+     - 3.96 mV, 0.63%
+     - 4.96 mV, 0.79%
+     - 87.75, 115.83, near the die centre, a repair buffer on a write-data bit of map bank 3 and tail stores
+       0 and 2, 14 um south of tail store 0
    * - VSS
-     - 4.79 mV, 0.76%
-     - 5.99 mV, 0.95%
-     - 99.85, 125.82, the buffer that drives tail store 0's clock pin
+     - 3.94 mV, 0.63%
+     - 4.92 mV, 0.78%
+     - 173.64, 151.20, an ``AO32`` gate in the strip between tail store 3 and the east edge, 1.4 um from the
+       macro
 
-On route-15 the block's share is therefore 0.98% per rail at 1.25 times the virus power, the worse of VDD and
-VSS. The top may spend the rest of the 3%, that is 2.02%, on its own drop to the block's M9.
+On route-16 the block's share is therefore 0.79% per rail at 1.25 times the virus power, the worse of VDD and
+VSS. The top may spend the rest of the 3%, that is 2.21%, on its own drop to the block's M9.
 
 The power behind these drops counts the specified 1.5 mW per map bank and 3.0 mW per tail store, 24 mW in
 all, in place of the figures in the macros' own views. Route-8 drew 33.4 mW at SS under the virus, 24.15 mW of
 it in the macros.
 
-Route-15 draws 35.61 mW at SS under the virus, 24.15 mW of it in the macros and 2.65 mW in the clock network.
+Route-16 draws 35.79 mW at SS under the virus, 24.15 mW of it in the macros and 2.60 mW in the clock network.
 
 Clocks and port timing
 ----------------------
@@ -316,11 +320,11 @@ The 530 and 590 ps budgets count from the block's mean clock arrival at its regi
 the ``clk`` pin. The mode constraints name a register clock pin near that mean as the reference of every
 port delay. A top register that talks to the block must therefore see its clock edge about when the block's
 registers do, so the top delivers ``clk`` to the block's pin earlier by the block's insertion delay (about
-255 to 305 ps at SS on route-15, early to late, from the table below). The timing models time every port from
+273 to 326 ps at SS on route-16, early to late, from the table below). The timing models time every port from
 the edge at the ``clk`` pin with the block's tree inside their arcs, so a top that times with them needs no
 correction by hand.
 
-The block's insertion delay, from the ``clk`` pin with the assumed driver to the sinks, on route-15's
+The block's insertion delay, from the ``clk`` pin with the assumed driver to the sinks, on route-16's
 extracted layout (the project's skew check, early with the 0.95 derate and late with 1.05):
 
 .. list-table::
@@ -333,21 +337,21 @@ extracted layout (the project's skew check, early with the 0.95 derate and late 
      - SRAM clock pins, early and late
      - skew, early and late
    * - SS
-     - 245.5 to 280.7 ps
-     - 288.5 to 326.0 ps
-     - 256.0 to 261.9, 300.0 to 305.6 ps
-     - 255.4 to 260.5, 290.9 to 300.4 ps
-     - 35.1, 37.4 ps
+     - 264.6 to 302.7 ps
+     - 310.1 to 350.3 ps
+     - 272.9 to 278.4, 320.2 to 325.6 ps
+     - 268.0 to 277.6, 308.9 to 317.9 ps
+     - 38.1, 41.4 ps
    * - FF
-     - 147.8 to 168.9 ps
-     - 170.6 to 194.3 ps
-     - 154.6 to 158.7, 179.5 to 183.9 ps
-     - 151.9 to 163.1, 174.2 to 184.7 ps
-     - 21.2, 23.8 ps
+     - 153.4 to 177.3 ps
+     - 180.0 to 204.5 ps
+     - 162.7 to 166.4, 189.0 to 193.5 ps
+     - 157.2 to 173.6, 181.6 to 197.4 ps
+     - 23.8, 24.5 ps
 
 The check counts 18,036 ``clk`` sinks, 12 of them SRAM clock pins, against the 80 ps skew limit. It does
-not measure ``tck``. The clock-tree stage of route-15, before routing and with estimated wires, reported
-``tck`` latencies of 134.2 to 158.2 ps at SS and 75.3 to 92.6 ps at FF, from the earliest early to the latest
+not measure ``tck``. The clock-tree stage of route-16, before routing and with estimated wires, reported
+``tck`` latencies of 84.0 to 101.3 ps at SS and 45.0 to 54.8 ps at FF, from the earliest early to the latest
 late arrival.
 
 Resets
@@ -387,13 +391,13 @@ Scan
 
 Every ``clk`` register except the two reset synchronizer flops is a scan flop, on 16 chains from
 ``scan_in[i]`` to ``scan_out[i]``. The ``tck`` registers of the TAP are not scanned and are tested through the
-TAP. The floorplan check on route-15's placed layout counted 18,022 flops on chains, 1,117 to 1,127 a chain.
+TAP. The floorplan check on route-16's placed layout counted 18,022 flops on chains, 1,117 to 1,127 a chain.
 The chains are stitched by placement, so their order changes with each layout, and the final netlist is the
 reference for pattern generation.
 
 The ``SDFHx1`` scan flops have only an inverted output, so data inverts at every flop along a chain. The
 polarity from ``scan_in`` to ``scan_out`` follows from the count of flops and inverters in each chain. The scan
-check traced route-15's final netlist as follows:
+check traced route-16's final netlist as follows:
 
 .. list-table::
    :header-rows: 1
@@ -419,7 +423,7 @@ the netlist, and a chain passes when the simulated delay and polarity equal the 
 within the limit. Every scan flop must be on a chain. Sign-off does not run this check, and ``make signoff``
 runs it ahead of the sign-off command.
 
-On route-15 the scan check passed through all 16 chains (``SCAN SHIFT PASS: 16 chains``).
+On route-16 the scan check passed through all 16 chains (``SCAN SHIFT PASS: 16 chains``).
 
 Memory BIST
 -----------
@@ -501,14 +505,14 @@ through the TAP. Timing of the march is left to sign-off's timing in the ``mbist
 behavioural models. Sign-off's own gate-level simulation also runs the testbench's BIST test on the final
 netlist.
 
-On route-15 both final-netlist runs passed: with good memories the sequence read done and pass, and with
+On route-16 both final-netlist runs passed: with good memories the sequence read done and pass, and with
 map bank 6, address 181, bit 19 stuck at 0 it read status ``0x56AC080C`` (done, fail, memory 6, address 181,
 element 2), as the sequence generated for that fault expects.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from route-15's final database, its extraction and its GDS, into
+``make views`` builds every view from route-16's final database, its extraction and its GDS, into
 ``build/views``, and then reads them back as a top would.
 
 .. list-table::
@@ -529,7 +533,7 @@ Hand-off views
        chains and the 12 SRAM instances.
    * - abstract
      - ``merge_join.lef``
-     - The final database. Outline 179.01 x 213.84 um, the signal pins of the table above, ``VDD`` and ``VSS``
+     - The final database. Outline 180.41 x 216.00 um, the signal pins of the table above, ``VDD`` and ``VSS``
        on M9, and obstructions on M1 to M8 and the implant layers over the whole block.
    * - timing models
      - ``merge_join_SS.lib``, ``merge_join_FF.lib``
@@ -552,8 +556,8 @@ corner. A top that times the ``shift`` or ``mbist`` mode through the block uses 
 that mode's constraints, since the models cover the functional mode alone. The kit's SRAM views are typical
 only, so the macro timing in every view, and the macro power behind the IR figures, are estimates.
 
-On route-15 the views read-back passed: 30 ports (1,346 bits) agree in the netlist, the abstract, the GDS
-and both models, and in 96 comparisons the models' port timing is within 2.3 ps of the block's own at SS and
+On route-16 the views read-back passed: 30 ports (1,346 bits) agree in the netlist, the abstract, the GDS
+and both models, and in 96 comparisons the models' port timing is within 1.3 ps of the block's own at SS and
 FF (margin 5 ps).
 
 What was not checked
@@ -563,8 +567,8 @@ What was not checked
   library's and traces metal and vias to every pin, supplies included, for opens, shorts, ports and well taps.
   No device is extracted and nothing is compared at transistor level. The SRAMs are black boxes, traced to
   their pins alone.
-- DRC runs the flow's KLayout deck on a sample of windows (80 of 396 on route-15), and markers of rules that
-  stock blocks also break are counted, not judged (65,458 on route-15). ASAP7 has no antenna rules, so no
+- DRC runs the flow's KLayout deck on a sample of windows (84 of 418 on route-16), and markers of rules that
+  stock blocks also break are counted, not judged (70,393 on route-16). ASAP7 has no antenna rules, so no
   antenna check applies.
 - SRAM timing rests on typical-only views derated by 10% at SS and FF, so the macro paths and the hold at the
   SRAM inputs are estimates.
@@ -582,9 +586,11 @@ What was not checked
   made.
 - The die of route-16 is 180.4 x 216.0 um (38,969 um2), over the goal of 38,300 um2 at the same 53%
   utilization, because the sixth latency attempt adds about 2,000 cells to the merge stage and the right queue.
-  The goal stays listed as open.
+  The goal stays listed as open in ``signoff/pending``.
 - The 12-cycle pair latency holds in the sign-off's runs, in the slow mixes and in the sweep of keys without left
-  tuples, but not in every random mix of small keys: over seeds 1 to 60 of the latency run's random joins,
-  pairs leave 13 cycles after their output slot at 12 seeds. A host that sends such mixes must allow one more
-  cycle of pair latency.
+  tuples, but not in every random mix of small keys. Over seeds 1 to 60 of the latency run
+  (``make latency-seeds``), pairs leave 13 cycles after their output slot at 12 of 60 seeds, and at one seed
+  the mix of 1 x 1, 1 x n and n x 1 keys runs at 3.898 pairs a cycle, below the specification's 3.9. Both stay
+  listed as open in ``signoff/pending``. A host that sends such mixes must allow one more cycle of pair
+  latency.
 - Nothing has been made in silicon.
