@@ -169,10 +169,10 @@ $(SWEEP_DIR)/pass: $(SWEEP_DIR)/inputs.sha
 sweep: $(SWEEP_DIR)/pass
 
 # LATENCY RUN OVER SEEDS
-# The bench list runs the latency run at seed 1. Here it runs at seeds 1 to LATENCY_SEEDS, four at a time, and
-# checks/latency_seeds.py reads every log: a late pair or a join below its rate fails, unless the key below
-# stands in signoff/pending. A random join that the bench cannot time (a right beat with a bank conflict or an
-# unmapped code) is reported and not judged.
+# The bench list runs the latency run at seed 1. Here it runs at seeds 1 to LATENCY_SEEDS, four at a time, then
+# the drain joins (+test=drains) once, and checks/latency_seeds.py reads every log: a late pair or a join below
+# its rate fails, unless the key below stands in signoff/pending. A random join that the bench cannot time (a
+# right beat with a bank conflict or an unmapped code) is reported and not judged.
 LATENCY_SEEDS_DIR := build/sim/latency_seeds
 LATENCY_SEEDS := 60
 LATENCY_SEEDS_KEY := $(TOP):latency_seeds
@@ -183,10 +183,12 @@ $(LATENCY_SEEDS_DIR)/inputs.sha: FORCE
 		$(LATENCY_SEEDS) $(TOOL_VERSIONS))
 
 $(LATENCY_SEEDS_DIR)/report.txt: $(LATENCY_SEEDS_DIR)/inputs.sha
-	@rm -f $@ $(LATENCY_SEEDS_DIR)/seed*.log
+	@rm -f $@ $(LATENCY_SEEDS_DIR)/seed*.log $(LATENCY_SEEDS_DIR)/drains.log
 	printf '%s\n' $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) > $(LATENCY_SEEDS_DIR)/files.f
 	@seq 1 $(LATENCY_SEEDS) | xargs -P 4 -I SEED sh -c '$(call sim_run,$(LATENCY_SEEDS_DIR)/files.f,$(BENCH_TOP),\
 		+test=latency +seed=SEED +period_ns=$(SIM_PERIOD_NS)) < /dev/null > $(LATENCY_SEEDS_DIR)/seedSEED.log 2>&1; true'
+	@$(call sim_run,$(LATENCY_SEEDS_DIR)/files.f,$(BENCH_TOP),+test=drains +seed=1 +period_ns=$(SIM_PERIOD_NS)) \
+		< /dev/null > $(LATENCY_SEEDS_DIR)/drains.log 2>&1; true
 	$(PYTHON) checks/latency_seeds.py --logs $(LATENCY_SEEDS_DIR) --seeds $(LATENCY_SEEDS) --pending signoff/pending \
 		--key $(LATENCY_SEEDS_KEY) > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The latency run at many seeds: late pairs, slow joins and joins the bench could not time, by seed."""
+"""The latency run at many seeds and the drain joins: late pairs, slow joins and joins the bench could not time."""
 import argparse
 import re
 import sys
@@ -14,6 +14,12 @@ OVER = re.compile(r"join (\d+): \d+ pairs over the latency limit$")
 NAMED = re.compile(r"latency join (.+?): \d+ keys, ")
 RANDOM = re.compile(r"latency: (\d+) joins timed, (\d+) not timed")
 SHAPES = ["1 x 1-8", "1-8 x 1", "0-3 x 0-3", "1 x 1 with gaps", "0-2 x 1-6", "1 x fixed fan-out"]
+
+DRAIN_JOINS = 2
+DRAIN_LATE = re.compile(r"ERROR \[drains\] cycle \d+: join (\d+) pair \d+ \(left code \d+\): out in cycle \d+, "
+                        r"\d+ cycles after its slot")
+DRAIN_SUMMARY = re.compile(r"latency join (.+?): \d+ keys, \d+ pairs expected, \d+ seen, (?:timed|NOT TIMED), "
+                           r"(\d+) late, longest (\d+) cycles after the slot")
 
 
 def read_log(path):
@@ -52,6 +58,39 @@ def describe(join, log):
     if index < len(log["named"]):
         return f"join {join} ({log['named'][index]})"
     return f"join {join}"
+
+
+# The drain joins' late pairs are misses like those of the seeds, and any other error line fails. Each join
+# with late pairs in its summary must have the error line of its first late pair, and no other join may.
+def read_drains(path):
+    if not path.is_file():
+        return None, [f"drains: no log {path}"]
+    joins = []
+    late_joins = set()
+    end = None
+    errors = []
+    for line in path.read_text(errors="replace").splitlines():
+        line = line.rstrip()
+        late = DRAIN_LATE.search(line)
+        summary = DRAIN_SUMMARY.match(line)
+        if late:
+            late_joins.add(int(late.group(1)))
+        elif line.startswith("ERROR"):
+            errors.append(f"drains: {line}")
+        if summary:
+            joins.append((summary.group(1).strip(), int(summary.group(2)), int(summary.group(3))))
+        if line in ("BENCH PASS", "BENCH FAIL"):
+            end = line
+    if end is None:
+        return None, [f"drains: the run did not end with the bench's verdict ({path})"]
+    if len(joins) != DRAIN_JOINS:
+        errors.append(f"drains: {len(joins)} join summaries, {DRAIN_JOINS} expected ({path})")
+    if late_joins != {index for index, join in enumerate(joins) if join[1] > 0}:
+        errors.append(f"drains: error lines of late pairs in joins {sorted(late_joins)} disagree with the join "
+                      f"summaries ({path})")
+    if (end == "BENCH FAIL") != bool(late_joins or errors):
+        errors.append(f"drains: {end} does not follow from the lines that this script reads ({path})")
+    return joins, errors
 
 
 def main():
@@ -97,14 +136,23 @@ def main():
         if log["end"] == "BENCH FAIL" and not (log["late"] or log["slow"] or log["untimed"] or log["other"]):
             errors.append(f"seed {seed}: BENCH FAIL without a reason that this script reads ({path})")
 
+    drains, drain_errors = read_drains(args.logs / "drains.log")
+    errors += drain_errors
+    late_drains = []
+    for index, (name, late, longest) in enumerate(drains or []):
+        print(f"drain join {index} ({name}): {late} late, longest {longest} cycles after the slot")
+        if late:
+            late_drains.append(name)
+
     print(f"latency run at seeds 1 to {args.seeds}: {len(late_seeds)} with late pairs (longest {worst} cycles "
           f"after the slot), {len(slow_seeds)} with a join below its rate, {len(untimed_seeds)} with random "
           f"joins that the bench could not time, which are not judged")
+    print(f"drain joins: {len(late_drains)} of {len(drains or [])} with late pairs")
     if errors:
         print("\n".join(errors))
         print("LATENCY SEEDS ERROR")
         return 1
-    if not late_seeds and not slow_seeds:
+    if not late_seeds and not slow_seeds and not late_drains:
         print("LATENCY SEEDS PASS")
         return 0
     listed = args.pending.is_file() and any(
