@@ -175,7 +175,7 @@ sweep: $(SWEEP_DIR)/pass
 # right beat with a bank conflict or an unmapped code) is reported and not judged.
 LATENCY_SEEDS_DIR := build/sim/latency_seeds
 LATENCY_SEEDS := 60
-LATENCY_SEEDS_KEY := $(TOP):latency_seeds
+LATENCY_SEEDS_KEY := latency_seeds
 
 $(LATENCY_SEEDS_DIR)/inputs.sha: FORCE
 	@test -n "$(BENCH_TOP)" || { echo "design.json gives no bench"; exit 1; }

@@ -399,7 +399,7 @@ each suspected fault in simulation on a scratch copy of the bench.
        apart, where keys without right tuples leave a gap), which the bench cannot time; timed with that
        condition relaxed in a probe copy of the bench, none of those 26 joins has a late pair.
      - ``make latency-seeds``, which runs the latency run at seeds 1 to 60 and the directed joins as
-       ``+test=drains`` (listed miss ``merge_join:latency_seeds`` in ``signoff/pending``, open)
+       ``+test=drains`` (listed miss ``latency_seeds`` in ``signoff/pending``, open)
 
 The review of the fourth attempt also raised five minor points, all corrected in the text: a carry is made in
 MERGE only and never in a cycle that could start a run; the COLLECT next-run start still takes a key of two
