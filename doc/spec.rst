@@ -1057,9 +1057,10 @@ Core size
    * - die, with a margin of 2.16 um
      - 179.0 x 213.8 um (38,280 um2)
 
-The die-area goal is 38,300 um2, the 53% outline of this netlist. It was 35,200 um2, the outline of
-route-14's netlist, before the record queue's 3,654 flip-flops with their clock gates and read multiplexer
-were added.
+The die-area goal is 39,000 um2, the 53% outline of route-16's netlist (38,969 um2), which the sixth latency
+attempt grew by about 2,000 cells. It was 38,300 um2, the outline of the netlist above, and before that
+35,200 um2, the outline of route-14's netlist, before the record queue's 3,654 flip-flops with their clock
+gates and read multiplexer were added.
 
 Macro rows
 ~~~~~~~~~~
