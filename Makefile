@@ -171,8 +171,8 @@ sweep: $(SWEEP_DIR)/pass
 # LATENCY RUN OVER SEEDS
 # The bench list runs the latency run at seed 1. Here it runs at seeds 1 to LATENCY_SEEDS, four at a time, then
 # the drain joins (+test=drains) once, and checks/latency_seeds.py reads every log: a late pair or a join below
-# its rate fails, unless the key below stands in signoff/pending. A random join that the bench cannot time (a
-# right beat with a bank conflict or an unmapped code) is reported and not judged.
+# its rate fails, unless the key below stands in signoff/pending. Joins with bank conflicts are timed and judged
+# like the others, and are listed with their figures. A join that the bench cannot time fails, pending or not.
 LATENCY_SEEDS_DIR := build/sim/latency_seeds
 LATENCY_SEEDS := 60
 LATENCY_SEEDS_KEY := latency_seeds

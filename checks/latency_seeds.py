@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""The latency run at many seeds and the drain joins: late pairs, slow joins and joins the bench could not time."""
+"""The latency run at many seeds and the drain joins: late pairs, slow joins, joins with bank conflicts and joins
+the bench could not time."""
 import argparse
 import re
 import sys
@@ -8,8 +9,9 @@ from pathlib import Path
 LATE = re.compile(r"ERROR \[latency\] cycle \d+: join (\d+) pair \d+ \(left code \d+\): out in cycle \d+, "
                   r"(\d+) cycles after its slot")
 SLOW = re.compile(r"ERROR \[latency\] cycle \d+: latency join (.+): ([\d.]+) pairs a cycle, below ([\d.]+)$")
-UNTIMED_SUMMARY = re.compile(r"ERROR \[latency\] cycle \d+: latency: joins that missed the no-stall conditions$")
 UNTIMED = re.compile(r"join (\d+): not timed \(")
+CONFLICT = re.compile(r"join (\d+): (\d+) right beats with a bank conflict \((\d+) extra reads\), (timed|not timed), "
+                      r"(\d+) late, longest (\d+) cycles after the slot$")
 OVER = re.compile(r"join (\d+): \d+ pairs over the latency limit$")
 NAMED = re.compile(r"latency join (.+?): \d+ keys, ")
 RANDOM = re.compile(r"latency: (\d+) joins timed, (\d+) not timed")
@@ -23,7 +25,8 @@ DRAIN_SUMMARY = re.compile(r"latency join (.+?): \d+ keys, \d+ pairs expected, \
 
 
 def read_log(path):
-    result = {"late": {}, "slow": [], "untimed": [], "random_joins": None, "end": None, "other": [], "named": []}
+    result = {"late": {}, "slow": [], "untimed": [], "conflicts": {}, "random_joins": None, "end": None, "other": [],
+              "named": []}
     for line in path.read_text(errors="replace").splitlines():
         line = line.rstrip()
         late = LATE.search(line)
@@ -33,13 +36,15 @@ def read_log(path):
             result["late"][join] = max(result["late"].get(join, 0), int(late.group(2)))
         elif slow:
             result["slow"].append(f"{slow.group(1).strip()} at {slow.group(2)}")
-        elif UNTIMED_SUMMARY.search(line):
-            pass
         elif line.startswith("ERROR"):
             result["other"].append(line)
         untimed = UNTIMED.match(line)
         if untimed:
             result["untimed"].append(int(untimed.group(1)))
+        conflict = CONFLICT.match(line)
+        if conflict:
+            join, beats, reads, timed, late, longest = conflict.groups()
+            result["conflicts"][int(join)] = (int(beats), int(reads), timed == "timed", int(late), int(longest))
         named = NAMED.match(line)
         if named:
             result["named"].append(named.group(1).strip())
@@ -104,6 +109,8 @@ def main():
     late_seeds = []
     slow_seeds = []
     untimed_seeds = []
+    conflict_seeds = []
+    conflict_worst = 0
     errors = []
     worst = 0
     for seed in range(1, args.seeds + 1):
@@ -129,10 +136,20 @@ def main():
         if log["slow"]:
             slow_seeds.append(seed)
             print(f"seed {seed}: below the rate in {'; '.join(log['slow'])}")
+        # Every join must be judged: a join that the bench could not time fails, and no listing covers it.
         if log["untimed"]:
             untimed_seeds.append(seed)
             joins = ", ".join(describe(join, log) for join in log["untimed"])
-            print(f"seed {seed}: not timed (a right beat with a bank conflict or an unmapped code): {joins}")
+            errors.append(f"seed {seed}: joins that the bench could not time: {joins} ({path})")
+        if log["conflicts"]:
+            conflict_seeds.append(seed)
+            for join, (beats, reads, timed, late, longest) in sorted(log["conflicts"].items()):
+                print(f"seed {seed}: bank conflicts in {describe(join, log)}: {beats} beats, {reads} extra reads, "
+                      f"{'timed' if timed else 'NOT TIMED'}, {late} late, longest {longest} cycles after the slot")
+                if timed:
+                    conflict_worst = max(conflict_worst, longest)
+                if (late > 0) != (join in log["late"]):
+                    errors.append(f"seed {seed}: the summary of join {join} disagrees with its error lines ({path})")
         if log["end"] == "BENCH FAIL" and not (log["late"] or log["slow"] or log["untimed"] or log["other"]):
             errors.append(f"seed {seed}: BENCH FAIL without a reason that this script reads ({path})")
 
@@ -145,8 +162,9 @@ def main():
             late_drains.append(name)
 
     print(f"latency run at seeds 1 to {args.seeds}: {len(late_seeds)} with late pairs (longest {worst} cycles "
-          f"after the slot), {len(slow_seeds)} with a join below its rate, {len(untimed_seeds)} with random "
-          f"joins that the bench could not time, which are not judged")
+          f"after the slot), {len(slow_seeds)} with a join below its rate, {len(conflict_seeds)} with joins that "
+          f"hold bank conflicts (longest {conflict_worst} cycles after the slot in them), {len(untimed_seeds)} with "
+          f"joins that the bench could not time")
     print(f"drain joins: {len(late_drains)} of {len(drains or [])} with late pairs")
     if errors:
         print("\n".join(errors))

@@ -396,8 +396,9 @@ each suspected fault in simulation on a scratch copy of the bench.
        10x1, 1x1, 13x1, 1x16, 10x1). A fix needs a third record in a beat (pair path), a lane-3 start that
        yields to a carry, and a second left lookahead tuple (merge decision), none of which was built. At 22
        other seeds a random join of shape 2 or 3 holds a right beat with a bank conflict (two codes eight
-       apart, where keys without right tuples leave a gap), which the bench cannot time; timed with that
-       condition relaxed in a probe copy of the bench, none of those 26 joins has a late pair.
+       apart, where keys without right tuples leave a gap). The specification now gives a conflict's cost
+       (section Pipeline and latency), and the bench times these 26 joins under it: none has a late pair,
+       and the longest is 10 cycles after the slot. A join that the bench cannot time now fails the run.
      - ``make latency-seeds``, which runs the latency run at seeds 1 to 60 and the directed joins as
        ``+test=drains`` (listed miss ``latency_seeds`` in ``signoff/pending``, open)
 

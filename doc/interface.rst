@@ -366,13 +366,16 @@ two tuples enters. Taken in output order, pair ``k`` of a join has the slot ``s(
 after its due cycle that is later than ``s(k-4)`` and not before ``s(k-1)``, so the slot is the due cycle
 unless more pairs are due than four a cycle carries. Nothing stalls means that ``out_tready`` and ``exc_tready``
 stay high, both sources offer a beat in every cycle until their last beat, the ``tready`` of the later tuple's
-stream stays high from its entry to the pair's exit, and no beat of the join has a bank conflict or an
-unmapped or erroneous code. A tuple enters in the cycle in which its beat is accepted, and a pair leaves in
+stream stays high from its entry to the pair's exit, and no beat of the join has an unmapped or erroneous
+code. A right beat whose distinct codes share a map bank is no stall: its extra cycles move the due cycles of
+the right tuples, and its own cycles of ``right_tready`` low excuse no pair, as the specification gives in
+section Pipeline and latency. A tuple enters in the cycle in which its beat is accepted, and a pair leaves in
 the cycle in which its output beat is accepted. Keys of one left and many right tuples, and of many left
 tuples (up to ``RUN_DEPTH``) and one right tuple, and mixes of these with one-to-one keys, leave at four pairs a
 cycle (at least 3.9), packed across keys, under the same bound.
 
-Distinct right codes of one beat that share a bank take one extra cycle each, and equal codes share one read.
+A right beat takes one extra cycle for each distinct code past the first in its most shared map bank, and
+equal codes share one read.
 An unmapped right tuple takes three cycles for each left value inside the tail window that it is compared with.
 
 Resets

@@ -932,8 +932,8 @@ The bound holds when nothing stalls, which we take to mean all of the following 
 
 - both sources offer a beat in every cycle of the join, and ``out_tready`` is high
 - the ``tready`` of the later tuple's own stream is not low before that stream's last beat, between that
-  tuple's entry and the pair's exit
-- no bank conflict, no unmapped or error code
+  tuple's entry and the pair's exit, other than in the cycles that a bank conflict takes (below)
+- no unmapped or error code
 
 Pairs due faster than the output carries them wait their turn, and only that wait is excused. A pair is due in
 the cycle in which its later tuple enters. Taken in output order, pair ``k`` of a join has an output slot
@@ -966,6 +966,28 @@ one right tuple, for example, back up the right stream while the left tuples, wh
 rate. The throughput run (one-to-one keys, both streams full) and the latency run (wide keys) meet all three
 conditions and report the largest latency over all pairs.
 
+A bank conflict delays the right stream without a stall. Each map bank reads one distinct code a cycle, so a
+right beat takes one extra cycle for each distinct code past the first in its most shared bank. Codes 3, 11, 4
+and 12 take one extra cycle, and codes 3, 11 and 19 take two. Equal codes share a read, and codes of 2048 or
+more are not read. The scheduler holds the beat in its input register until its last read is issued, the next
+beat waits in the skid buffer behind it, and ``right_tready`` is low until the skid buffer is free again. Later
+beats therefore enter later and need no allowance. The bound counts the extra cycles as follows:
+
+- A right beat counts as entering in the later of its own entry and one cycle after the beat ahead of it counts
+  as entering, plus its own extra cycles.
+- The last tuple of the beat ahead waits for the conflicting beat as its lookahead, so it counts as entering
+  later by the conflicting beat's extra cycles.
+- ``right_tready`` low from one cycle after a beat enters up to one cycle after the beat ahead of it counts as
+  entering belongs to the conflict and does not hold the stream off.
+
+A pair is then due when the later of its tuples counts as entering, and everything else stays as above. We do
+not let the conflict's own hold-off excuse pairs, because the first two rules already give its delay, and an
+excuse would take every pair of the right tuples in flight at that time out of the bound. A hold-off that
+outlasts those cycles comes from a backlog and excuses pairs as before. In the latency run, keys without right
+tuples leave gaps in the right codes, so a beat can hold two codes eight apart. Over seeds 1 to 60 on
+route-16's RTL (``make latency-seeds``), 26 random joins hold such a beat, and all of them are timed with no
+pair later than 10 cycles after its slot.
+
 Queue depths
 ~~~~~~~~~~~~
 
@@ -989,9 +1011,9 @@ cycle, does not reach the scheduler or the skid buffers.
   ``out_tready`` feeds only the output register and its enable.
 - The exception queue holds 8 records behind its east output register.
 
-Distinct right codes of one beat that share a bank take one extra cycle each, and the scheduler holds the beat
-in its skid buffer until the last read is issued. The crossbar keeps the earlier reads of such a beat in a
-register, since each read is valid only in the cycle after it.
+A right beat whose distinct codes share a bank takes extra cycles (section Pipeline and latency gives the
+count), and the scheduler holds the beat in its skid buffer until the last read is issued. The crossbar keeps
+the earlier reads of such a beat in a register, since each read is valid only in the cycle after it.
 
 .. _memories:
 
