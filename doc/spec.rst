@@ -38,9 +38,11 @@ Merge, runs and the run buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each cycle the merge stage sees four lanes of each head window plus the first queued tuple behind them
-(lane 4, the lookahead). It consumes up to four tuples a side and forms up to four window pairs. A right tuple
-is paired as soon as every left tuple of its key is in view, whether or not the right run of that key goes on,
-and the left tuples stay in view until the last right tuple of their key has been taken. Pairs of several keys
+(lane 4, the lookahead). On the left it also sees whether the lookahead holds the last tuple of its key,
+which the left head window finds by comparing it with the queued tuple behind it (lane 5). It consumes up to
+four tuples a side and forms up to four window pairs. A right tuple is paired as soon as every left tuple of
+its key is in view, whether or not the right run of that key goes on, and the left tuples stay in view until
+the last right tuple of their key has been taken. Pairs of several keys
 therefore share a cycle, so one-to-one keys and keys of one left and many right tuples flow at four pairs a
 cycle.
 
@@ -88,8 +90,8 @@ gives each one's figures alone and together.
   with are written to the ring, and the next match record carries them as a run record for that right tuple,
   ahead of its own window pairs, so the key's left tuples leave the window in the cycle of the split. Keys of
   three left tuples and two or three right tuples then go at four pairs a cycle, not three. A carry needs four
-  free ring entries, is not made in a cycle that could start a run, and takes its partners from one block of
-  lanes.
+  free ring entries, is not made in a cycle that could start a run at lanes 0 to 2, and takes its partners
+  from one block of lanes. A start at lane 3 yields to it (below).
 - First record at the end of collection. A complete run whose first right tuple is in view with a second one
   behind it gets that tuple's record in the cycle that ends the collection, and the rest follow in RUN, one a
   cycle. Before, that cycle made no record.
@@ -132,12 +134,28 @@ attempts" gives their figures, alone and together, in section Attempt 6.
   below the new run's key, the consume chain past a carried split lane, and the first record in RUN behind
   right lanes below the run's key (sections Consumable lanes and Modes).
 
-A key of three left tuples in lanes 2 to 4 cannot be told from a longer run, so it now takes the run path, at
-three pairs a cycle for each of its right tuples after the first. In the random joins of the latency run (seed
-1) this gave up one cycle of latency at most (11 cycles after the slot with the carried remainder alone, 12
-with the four rules of the fourth attempt). A key of two or
-three left tuples straight after a run with one right tuple still takes the run path when fewer than two of its
-right tuples are in view (the next-run start of COLLECT).
+The seventh attempt adds two rules for random mixes of small keys (design review row X5), where the streams
+are held for most of the join and a single short output beat in the drain makes a pair late.
+
+- A key that fills lanes 2 to 4 waits, as a key seen only in lanes 3 and 4 does, when the lookahead holds the
+  last tuple of its key, unless the right view shows that the key has at most one right tuple. The key of
+  three left tuples then reaches lanes 0 to 2 in the next cycle and is paired in the window, split and
+  carried, at four pairs a cycle. On the run path it went at three pairs a cycle for each of its right tuples
+  after the first. The right view shows at most one right tuple when exactly one right lane holds the key and
+  the lane after it holds a larger key or the right stream's end, or when the first right lane not below the
+  key holds a larger key or the right stream's end. Such a key still starts at lane 2, because its run ends in
+  COLLECT with one record or none, and waiting would only take fewer left tuples in that cycle. A first
+  version that always waited ran the join of alternating 2 x 1 and 3 x 0 keys of the run
+  ``+test=slow_mixes`` at 1.333 pairs a cycle instead of 1.500.
+- A start at lane 3 yields to a carry. When a split right tuple that is the last of its key can be carried in
+  the cycle, the run at lane 3 waits, and its key moves down to be paired in the next cycle, in the window or
+  by a run from a lower lane. Before, the carry was not made, the split tuple stayed in view, and the next
+  cycle sent its remaining one or two pairs alone.
+
+A key of three left tuples in lanes 2 to 4 still takes the run path when the tuple behind the lookahead is not
+yet in the left queue, since it cannot then be told from a longer run. A key of two or three left tuples
+straight after a run with one right tuple also takes the run path when fewer than two of its right tuples are
+in view (the next-run start of COLLECT).
 
 Unmapped codes
 ~~~~~~~~~~~~~~
@@ -180,7 +198,9 @@ Merge decision
 
 The decision reads both views, decides what each side consumes, loads the match register and moves both
 window offsets, all in one cycle. It is written as flat logic over ten 33-bit keys: 16 equality compares,
-the order compares against the bound, and a count of the pairs against four.
+the order compares against the bound, and a count of the pairs against four. The left key end at the
+lookahead comes from a register. The left head window forms it for each of the five views it can load, from
+the queued tuples, so the tuple behind the lookahead adds no compare to the decision.
 
 Bounds
 ~~~~~~
@@ -216,9 +236,9 @@ Consumable lanes
   next cycle it is
   right lane 0, sends the rest of its pairs and is consumed. Its left partners are not consumed before then.
 - A split lane that holds the last right tuple of its key is consumed in the cycle of the split, with its left
-  partners, in MERGE only, when no run can start in that cycle (no left lane from 0 to 2 begins a run suffix,
-  and none begins at lane 3 with the single right tuple that lets it start there), its left partners are one
-  block of lanes, and four ring entries are free. Its key's left partners
+  partners, in MERGE only, when no run can start at lanes 0 to 2 in that cycle (no left lane from 0 to 2
+  begins a run suffix), its left partners are one block of lanes, and four ring entries are free. A run that
+  could start at lane 3 waits for such a carry. Its key's left partners
   are one block whenever the left stream is in order. The partners that it has not been
   paired with are written to the ring, and the next match record carries them as a run record of that right
   tuple, ahead of its window pairs. The record frees the entries as the packer reads them. Right lanes after
@@ -245,7 +265,10 @@ Modes
        and the mode becomes COLLECT. A key seen only in lanes 3 and 4 waits until it reaches lane 2 or lower,
        so that a key of two left tuples and several right tuples is paired in the window. It starts at lane 3
        at once when exactly one right lane holds its key and the right lane after that one holds a larger key
-       or the right stream's end. A start needs four free entries, no prefix
+       or the right stream's end, unless a split right tuple can be carried in that cycle. A key that fills
+       lanes 2 to 4 waits in the same way when the lookahead holds the last tuple of its key, unless the right
+       view shows at most one right tuple of the key (section Merge, runs and the run buffer). A start needs
+       four free entries, no prefix
        compare in progress, and no carry record waiting for the match register, at any lane. A start at lane 0
        also waits while an unmapped right head is compared with ``L0``.
    * - COLLECT
@@ -323,13 +346,29 @@ The pair select register ranks the window pairs of a match record into lanes and
 along. When the packer does not take it, the ranked record goes into the record queue, six records deep, and
 the pair select register is loaded from the head of the queue while the queue holds any, so records keep
 their order. The match register advances while the queue has room, a condition taken from registers. The
-packer behind them holds one record at a time with a count of the pairs already sent, and fills each
-output beat in order: first the rest of the record it holds, then the first pairs of the next record. A run
-record gives the run's entries in order, each with the record's right row ID and the run's code, and its window
-pairs follow. A beat draws on two records at most, so a run of small records in the queue can give partial
-beats while pairs wait behind them. The packer reads the run buffer on four ports, each at the entry that its lane takes from
-the current or the next record. While it reads a record that frees its run, it moves the ring's free pointer
-past the entries of each beat it forms, and the merge stage sees the pointer in the next cycle.
+packer behind them holds one record at a time with a count of the pairs already sent. It fills each output
+beat in order from up to three records: the rest of the record it holds, then the record in the pair select
+register, then the first pairs of the record at the head of the queue. A run record gives the run's entries in
+order, each with the record's right row ID and the run's code, and its window pairs follow.
+
+The head of the queue enters a beat only when the pair select register's record is sent whole in that beat
+and is not the end record, or when the pair select register is empty. It moves into the pair select register
+in the same cycle, as it would without the third record, with the pairs already sent taken off. Its run base
+moves past the run pairs sent, its run length and window pair count shrink, and a window skip of up to three
+tells the packer which window pair comes next. A head that is sent whole leaves the pair select register empty
+for one cycle. A small window record made beside a run start is therefore followed in the same beat by the
+first pairs of the run record behind it, and a backlog of wide keys drains in full beats. A head sent in part
+keeps its flag that frees the run. That is safe because a record that only frees its run carries no window
+pairs: it is made in RUN, where the window rules are off, so it is always sent whole.
+
+The queue gives up one record a cycle, so a beat takes at most two records that no earlier beat has started,
+and one a cycle on average. A backlog of records that average fewer than four pairs, for example small records
+queued behind a long run or behind a held ``out_tready``, therefore still drains in beats of that average size.
+
+The packer reads the run buffer on four ports, each at the entry that its lane takes from the held record,
+the pair select register's record or the head of the queue. A lane carries at most one run pair, so four ports
+are enough. While it reads a record that frees its run, it moves the ring's free pointer past the entries of
+each beat it forms, over all three records, and the merge stage sees the pointer in the next cycle.
 
 Slow mixes, cycle by cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -851,6 +890,328 @@ Three 1 x 1 keys, then a 4 x 1 key, repeated. Each 4 x 1 key that reaches the lo
      - 0
      - run start
 
+Drains after a held join, cycle by cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two directed joins of the run ``+test=drains`` hold both streams for most of the join, so that the excused
+pairs leave at the bound and the pairs of the streams' last beats have no cycle in hand. Every output beat of
+the drain must then carry four pairs. The tables below come from the simulator's trace of the seventh
+attempt's RTL, from a copy of the bench that prints the merge stage each cycle, written as in the tables above,
+with the pairs of the output beat formed in each cycle.
+
+Join A holds keys of 3 x 3, 3 x 0, 2 x 2, 0 x 3, 2 x 2, 0 x 3, 0 x 3, 1 x 3, 1 x 2, 1 x 2, 2 x 1, 3 x 3, 3 x 3,
+3 x 1, 2 x 0 and 2 x 2 tuples. In cycle 9 key 11, three left tuples in lanes 2 to 4, waits because lane 5
+shows its end and three of its right tuples are in view. It is paired in the window from cycle 10, split and
+carried, and keys 12 and 13 follow in the same way. On route-16's RTL key 11 took the run path at three pairs
+a cycle, and key 13 started a run at lane 3 instead of being carried, which left a beat of one pair and a pair
+13 cycles after its slot. Now the beats of fewer than four pairs (cycles 5, 8 and 10) fall before the drain,
+where the pairs still have cycles in hand, from cycle 12 every beat carries four pairs until the last, and the
+join's longest latency is 11 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 22 22 7 7 19 8
+
+   * - cycle
+     - mode
+     - left lanes 0 to 4
+     - right lanes 0 to 4
+     - window pairs
+     - run record pairs
+     - step
+     - pairs in the beat formed
+   * - 1
+     - MERGE
+     - 0 0 0 1 1
+     - [0] 0 0 2 -
+     - 4
+     - 0
+     - split
+     - -
+   * - 2
+     - MERGE
+     - [0] [0] [0] 1 1
+     - [0] [0] 2 2 a3
+     - 4
+     - 0
+     - carry
+     - -
+   * - 3
+     - MERGE
+     - [1] [1] [1] 2 2
+     - 2 2 a3 a3 a3
+     - 0
+     - 1
+     - carry record
+     - 4
+   * - 4
+     - MERGE
+     - [2] [2] 4 4 7
+     - [2] [2] [a3] [a3] a3
+     - 4
+     - 0
+     - none
+     - 4
+   * - 5
+     - MERGE
+     - [4] [4] 7 8 9
+     - [a3] [4] [4] [a5] a5
+     - 4
+     - 0
+     - beat dropped
+     - 1
+   * - 6
+     - MERGE
+     - [7] 8 9 10 10
+     - [a5] [7] [7] [7] 8
+     - 3
+     - 0
+     - none
+     - 4
+   * - 7
+     - MERGE
+     - [8] [9] 10 10 11
+     - [8] [8] [9] [9] 10
+     - 4
+     - 0
+     - none
+     - 4
+   * - 8
+     - MERGE
+     - 10 10 11 11 11
+     - [10] - - - -
+     - 2
+     - 0
+     - none
+     - 3
+   * - 9
+     - MERGE
+     - [10] [10] 11 11 11
+     - 11 11 11 12 -
+     - 0
+     - 0
+     - none
+     - 4
+   * - 10
+     - MERGE
+     - 11 11 11 12 12
+     - [11] 11 11 12 12
+     - 4
+     - 0
+     - split
+     - 2
+   * - 11
+     - MERGE
+     - [11] [11] [11] 12 12
+     - [11] [11] 12 12 12
+     - 4
+     - 0
+     - carry
+     - -
+   * - 12
+     - MERGE
+     - 12 12 12 13 13
+     - [12] 12 12 13 15
+     - 4
+     - 1
+     - carry record, split
+     - 4
+   * - 13
+     - MERGE
+     - [12] [12] [12] 13 13
+     - [12] [12] 13 15 15
+     - 4
+     - 0
+     - carry
+     - 4
+   * - 14
+     - MERGE
+     - [13] [13] [13] 14 14
+     - [13] 15 15 end end
+     - 3
+     - 1
+     - carry record
+     - 4
+   * - 15
+     - MERGE
+     - [14] [14] [15] [15] end
+     - [15] [15] end end end
+     - 4
+     - 0
+     - none
+     - 4
+   * - 16
+     - MERGE
+     - end end end end end
+     - end end end end end
+     - 0
+     - 0
+     - none
+     - 4
+   * - 17
+     - MERGE
+     - end end end end end
+     - end end end end end
+     - 0
+     - 0
+     - none
+     - 4
+   * - 18
+     - MERGE
+     - end end end end end
+     - end end end end end
+     - 0
+     - 0
+     - none
+     - 1
+   * - 19
+     - MERGE
+     - end end end end end
+     - end end end end end
+     - 0
+     - 0
+     - none
+     - -
+
+Join B holds keys of 1 x 10, 22 x 1, seven of 1 x 1, 17 x 1, 1 x 1, 1 x 14, 1 x 17, 10 x 1, 1 x 1, 13 x 1,
+1 x 16 and 10 x 1 tuples. The merge stage is ahead and the record queue holds up to four records. On
+route-16's RTL a beat drew on two records at most, so the small window record made beside the run start in
+cycle 5 left a beat of two pairs in cycle 12, with pairs 13 cycles after their slot. With the third record
+the beats stay full to the end of the join, whose longest latency is now 12 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 22 22 7 7 19 8
+
+   * - cycle
+     - mode
+     - left lanes 0 to 4
+     - right lanes 0 to 4
+     - window pairs
+     - run record pairs
+     - step
+     - pairs in the beat formed
+   * - 1
+     - COLLECT
+     - [15] 16 17 17 17
+     - [15] [16] [16] [16] 16
+     - 3
+     - 13
+     - single record, frees
+     - 4
+   * - 2
+     - MERGE
+     - 16 17 17 17 17
+     - [16] [16] [16] [16] 16
+     - 4
+     - 0
+     - none
+     - 4
+   * - 3
+     - MERGE
+     - 16 17 17 17 17
+     - [16] [16] [16] [16] 16
+     - 4
+     - 0
+     - none
+     - 4
+   * - 4
+     - MERGE
+     - 16 17 17 17 17
+     - [16] [16] [16] [16] 16
+     - 4
+     - 0
+     - none
+     - 4
+   * - 5
+     - MERGE
+     - [16] [17] [17] [17] 17
+     - [16] 17 end end end
+     - 1
+     - 0
+     - run start at lane 1
+     - 4
+   * - 6
+     - COLLECT
+     - [17] [17] [17] [17] 17
+     - 17 end end end end
+     - 0
+     - 0
+     - none
+     - 4
+   * - 7
+     - COLLECT
+     - [17] [17] [17] end end
+     - [17] end end end end
+     - 0
+     - 10
+     - single record, frees
+     - 4
+   * - 8
+     - MERGE
+     - end end end end end
+     - end end end end end
+     - 0
+     - 0
+     - none
+     - 4
+   * - 9
+     - MERGE
+     - end end end end end
+     - end end end end end
+     - 0
+     - 0
+     - none
+     - 4
+   * - 10
+     - MERGE
+     - end end end end end
+     - end end end end end
+     - 0
+     - 0
+     - none
+     - 4
+   * - 11
+     - MERGE
+     - end end end end end
+     - end end end end end
+     - 0
+     - 0
+     - none
+     - 4
+   * - 12
+     - MERGE
+     - end end end end end
+     - end end end end end
+     - 0
+     - 0
+     - none
+     - 4
+   * - 13
+     - MERGE
+     - end end end end end
+     - end end end end end
+     - 0
+     - 0
+     - none
+     - 4
+   * - 14
+     - MERGE
+     - end end end end end
+     - end end end end end
+     - 0
+     - 0
+     - none
+     - 4
+   * - 15
+     - MERGE
+     - end end end end end
+     - end end end end end
+     - 0
+     - 0
+     - none
+     - -
+
 .. _pipeline:
 
 Pipeline and latency
@@ -954,8 +1315,10 @@ right tuple without a partner, whose 2 x 1 key is carried from right lane 3 (3.9
 Keys of L left tuples and one right tuple, for L from 2 to 8, back to back and between one-to-one keys, are
 held to the same 3.9 pairs a cycle in the run ``+test=slow_mixes``, and joins that alternate keys without left
 tuples with keys of several left and right tuples are held to the bound there and in the run ``+test=sweep``
-(design review rows W1 and W2). The bound is not met in every random mix of small keys: over seeds 1 to 60 of
-the latency run's random joins, pairs leave 13 cycles after their slot at 12 seeds (design review row X5).
+(design review rows W1 and W2). Over seeds 1 to 200 of the latency run (``make latency-seeds``), pairs leave
+13 cycles after their slot at 5 seeds, all in the mix of 1 x 1, 1 x n and n x 1 keys, where a run of 22 to 25
+tuples behind short runs has its record one cycle later than this budget allows, and in keys of 1 x 1, 1 x 1
+and 3 x 3 at full rate (design review rows X5 and X6).
 The committed latency run keeps seed 1.
 
 The second condition matters where the key ranges of the two streams advance at different rates. One stream
