@@ -3,7 +3,8 @@ module head_window #(
   parameter int WIDTH = 113,
   parameter int FAST_BITS = 33,
   parameter int DEPTH = 4,
-  parameter bit DROP_PAIRLESS = 1'b0
+  parameter bit DROP_PAIRLESS = 1'b0,
+  parameter bit LOOKAHEAD_LAST = 1'b0
 ) (
   input  logic                      clk,
   input  logic                      rst,
@@ -18,6 +19,7 @@ module head_window #(
   output logic [4:0][FAST_BITS-1:0] view_fast,
   output logic [4:0]                view_valid,
   output logic [4:0]                view_end,
+  output logic                      view_lookahead_last,  // lane 4 holds the last tuple of its key
   output logic [3:0][WIDTH-1:0]     lane_entries,
   output logic [3:0][FAST_BITS-1:0] probe_fast,       // slot 2
   output logic [3:0]                probe_valid,
@@ -189,29 +191,30 @@ module head_window #(
   end
 
   // HELD TUPLE POSITIONS
-  // Positions 0 to 11 cover slots 0 to 2, which is as far as offset 3, four consumed and lane 4 can reach.
-  logic [11:0][FAST_BITS-1:0] held_fast;
-  logic [11:0]                held_valid;
-  logic [11:0]                held_end;
-  logic [2:0]                 slot_present;
-  logic [2:0]                 stream_done;
+  // Positions 0 to 12 cover slots 0 to 3, which is as far as offset 3, four consumed and the tuple behind
+  // lane 4 can reach. Position 12 serves only the lookahead's key end.
+  logic [12:0][FAST_BITS-1:0] held_fast;
+  logic [12:0]                held_valid;
+  logic [12:0]                held_end;
+  logic [3:0]                 slot_present;
+  logic [3:0]                 stream_done;
 
   always_comb begin
-    for (int s = 0; s < 3; s++) begin
+    for (int s = 0; s < 4; s++) begin
       slot_present[s] = s < DEPTH && 4'(s) < kept;
     end
     begin
       logic seen;
       seen = ended;
-      for (int s = 0; s < 3; s++) begin
+      for (int s = 0; s < 4; s++) begin
         seen = seen || (slot_present[s] && slot_last[s]);
         stream_done[s] = seen;
       end
     end
-    for (int q = 0; q < 12; q++) begin
-      if (q / 4 == 2 && DEPTH > 3 && dropped) begin
-        held_fast[q] = slot_entries[3][q%4][WIDTH-1 -: FAST_BITS];
-        held_valid[q] = slot_present[2] && slot_mask[3][q%4];
+    for (int q = 0; q < 13; q++) begin
+      if (q / 4 >= 2 && q / 4 + 1 < DEPTH && dropped) begin
+        held_fast[q] = slot_entries[q/4+1][q%4][WIDTH-1 -: FAST_BITS];
+        held_valid[q] = slot_present[q/4] && slot_mask[q/4+1][q%4];
       end else if (q / 4 < DEPTH) begin
         held_fast[q] = slot_entries[q/4][q%4][WIDTH-1 -: FAST_BITS];
         held_valid[q] = slot_present[q/4] && slot_mask[q/4][q%4];
@@ -224,12 +227,12 @@ module head_window #(
   end
 
   // VIEW CANDIDATES
-  logic [8:0][FAST_BITS-1:0] ahead_fast;
-  logic [8:0]                ahead_valid;
-  logic [8:0]                ahead_end;
+  logic [9:0][FAST_BITS-1:0] ahead_fast;
+  logic [9:0]                ahead_valid;
+  logic [9:0]                ahead_end;
 
   always_comb begin
-    for (int k = 0; k < 9; k++) begin
+    for (int k = 0; k < 10; k++) begin
       case (offset)
         2'd0: begin
           ahead_fast[k] = held_fast[k];
@@ -276,6 +279,33 @@ module head_window #(
 
   always_ff @(posedge clk) begin
     view_fast <= view_fast_next;
+  end
+
+  // LOOKAHEAD KEY END
+  // The tuple behind the lookahead is compared with it here, one compare for each consume count, so that the
+  // merge decision reads a single register bit.
+  if (LOOKAHEAD_LAST) begin : g_lookahead_last
+    logic [4:0] last_at;
+    logic       lookahead_last_next;
+
+    always_comb begin
+      lookahead_last_next = 1'b0;
+      for (int c = 0; c < 5; c++) begin
+        last_at[c] = ahead_valid[c+4]
+                     && (ahead_valid[c+5] ? ahead_fast[c+5] != ahead_fast[c+4] : ahead_end[c+5]);
+        lookahead_last_next = lookahead_last_next | (last_at[c] && take[c]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst || clear) begin
+        view_lookahead_last <= 1'b0;
+      end else begin
+        view_lookahead_last <= lookahead_last_next;
+      end
+    end
+  end else begin : g_no_lookahead_last
+    assign view_lookahead_last = 1'b0;
   end
 
   always_ff @(posedge clk) begin

@@ -13,6 +13,7 @@ module merge_core
   input  logic [4:0][KEY_BITS-1:0]   left_view,
   input  logic [4:0]                 left_valid,
   input  logic [4:0]                 left_end,
+  input  logic                       left_lookahead_last,
   input  left_entry_t [3:0]          left_lanes,
   output logic [3:0]                 left_consume,
   input  logic [4:0][KEY_BITS+1:0]   right_view,
@@ -349,6 +350,7 @@ module merge_core
   logic [3:0] r_lookahead_equal;
   logic       lookahead_rights;
   logic       lookahead_single;
+  logic       lookahead_none;      // the right stream passes the lookahead's key without a tuple of it
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -359,6 +361,16 @@ module merge_core
       lookahead_single = lookahead_single
                          || (r_lookahead_equal[j] && (j == 0 || !r_lookahead_equal[j == 0 ? 0 : j - 1])
                              && ((r_visible[j+1] && rk[j+1] != rk[j]) || right_end[j+1]));
+    end
+    lookahead_none = 1'b0;
+    begin
+      logic below;
+      below = 1'b1;
+      for (int j = 0; j < 4; j++) begin
+        lookahead_none = lookahead_none
+                         || (below && ((r_visible[j] && !r_below_lb[j] && !r_lookahead_equal[j]) || right_end[j]));
+        below = below && r_visible[j] && r_below_lb[j];
+      end
     end
     lookahead_rights = (r_lookahead_equal[0] && (|r_lookahead_equal[3:1]))
                        || (r_lookahead_equal[1] && (|r_lookahead_equal[3:2]))
@@ -503,10 +515,15 @@ module merge_core
                   && ((!prefix_busy && !(r0_unmapped && l0_in_tail))
                       || (prefix_result_valid && r0_unmapped && !prefix_tie && !prefix_right_less));
     // A run seen only in lanes 3 and 4 waits until it reaches lane 2 or lower, so that a key of two left
-    // tuples stays in the window. Straight after a run with one right tuple a start at lane 2 or 3 waits only
-    // when two right tuples of its key are in view, since 5 x 1 keys need the early start.
+    // tuples stays in the window. A key of three in lanes 2 to 4 that the tuple behind the lookahead shows
+    // complete waits as well, unless it has at most one right tuple, and a start at lane 3 gives way to a
+    // carry, whose left partners lie ahead of it and would otherwise hold both back. Straight after a run with
+    // one right tuple a start at lane 2 or 3 waits only when two right tuples of its key are in view, since
+    // 5 x 1 keys need the early start.
     start_later = merge_active && write_room && !prefix_busy && !prefix_result_valid && can_emit
-                  && (suffix_start <= 3'd2 || (suffix_start == 3'd3 && lookahead_single));
+                  && (suffix_start <= 3'd1
+                      || (suffix_start == 3'd2 && !(left_lookahead_last && !lookahead_single && !lookahead_none))
+                      || (suffix_start == 3'd3 && lookahead_single && !(|carry_ready)));
     start_next = single_done && write_room && suffix_start >= collect_added
                  && (suffix_start <= 3'd1 || !lookahead_rights);
     if (mode == MODE_COLLECT) begin
@@ -564,7 +581,7 @@ module merge_core
       mask_block[j] = !((pair_mask[j][0] && !pair_mask[j][1] && (pair_mask[j][2] || pair_mask[j][3]))
                         || ((pair_mask[j][0] || pair_mask[j][1]) && !pair_mask[j][2] && pair_mask[j][3]));
     end
-    carry_allowed = write_room && (suffix_start == 3'd4 || (suffix_start == 3'd3 && !lookahead_single));
+    carry_allowed = write_room && suffix_start >= 3'd3;
     for (int j = 0; j < 4; j++) begin
       carry_ready[j] = split_lane[j] && merge_active && !prefix_busy && can_emit && r_under_lb[j] && r_key_last[j]
                        && mask_block[j] && carry_allowed;

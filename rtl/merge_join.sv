@@ -175,6 +175,7 @@ module merge_join
   logic [4:0][KEY_BITS-1:0] left_view;
   logic [4:0]              left_view_valid;
   logic [4:0]              left_view_end;
+  logic                    left_lookahead_last;
   left_entry_t [LANES-1:0] left_lanes;
   logic [3:0]              left_consume;
 
@@ -189,29 +190,31 @@ module merge_join
   end
 
   head_window #(
-    .WIDTH     (LEFT_ENTRY_BITS),
-    .FAST_BITS (KEY_BITS),
-    .DEPTH     (LEFT_DEPTH)
+    .WIDTH          (LEFT_ENTRY_BITS),
+    .FAST_BITS      (KEY_BITS),
+    .DEPTH          (LEFT_DEPTH),
+    .LOOKAHEAD_LAST (1'b1)
   ) u_left_window (
-    .clk              (clk),
-    .rst              (rst),
-    .scan_en          (scan_en),
-    .clear            (join_close),
-    .push             (left_push),
-    .push_entries     (left_push_entries),
-    .push_mask        (left_head[323:320]),
-    .push_last        (left_head[325]),
-    .count            (left_count),
-    .consume          (left_consume),
-    .view_fast        (left_view),
-    .view_valid       (left_view_valid),
-    .view_end         (left_view_end),
-    .lane_entries     (left_lanes),
-    .probe_fast       (),
-    .probe_valid      (),
-    .probe_next_fast  (),
-    .probe_next_valid (),
-    .probe_pairless   (1'b0)
+    .clk                 (clk),
+    .rst                 (rst),
+    .scan_en             (scan_en),
+    .clear               (join_close),
+    .push                (left_push),
+    .push_entries        (left_push_entries),
+    .push_mask           (left_head[323:320]),
+    .push_last           (left_head[325]),
+    .count               (left_count),
+    .consume             (left_consume),
+    .view_fast           (left_view),
+    .view_valid          (left_view_valid),
+    .view_end            (left_view_end),
+    .view_lookahead_last (left_lookahead_last),
+    .lane_entries        (left_lanes),
+    .probe_fast          (),
+    .probe_valid         (),
+    .probe_next_fast     (),
+    .probe_next_valid    (),
+    .probe_pairless      (1'b0)
   );
 
   // MAP LOOKUP
@@ -330,25 +333,26 @@ module merge_join
     .DEPTH         (RIGHT_DEPTH),
     .DROP_PAIRLESS (1'b1)
   ) u_right_window (
-    .clk              (clk),
-    .rst              (rst),
-    .scan_en          (scan_en),
-    .clear            (join_close),
-    .push             (right_push),
-    .push_entries     (right_push_entries),
-    .push_mask        (right_push_mask),
-    .push_last        (right_push_last),
-    .count            (right_count),
-    .consume          (right_consume),
-    .view_fast        (right_view),
-    .view_valid       (right_view_valid),
-    .view_end         (right_view_end),
-    .lane_entries     (right_lanes),
-    .probe_fast       (right_probe_fast),
-    .probe_valid      (right_probe_valid),
-    .probe_next_fast  (right_probe_next_fast),
-    .probe_next_valid (right_probe_next_valid),
-    .probe_pairless   (right_probe_pairless)
+    .clk                 (clk),
+    .rst                 (rst),
+    .scan_en             (scan_en),
+    .clear               (join_close),
+    .push                (right_push),
+    .push_entries        (right_push_entries),
+    .push_mask           (right_push_mask),
+    .push_last           (right_push_last),
+    .count               (right_count),
+    .consume             (right_consume),
+    .view_fast           (right_view),
+    .view_valid          (right_view_valid),
+    .view_end            (right_view_end),
+    .view_lookahead_last (),
+    .lane_entries        (right_lanes),
+    .probe_fast          (right_probe_fast),
+    .probe_valid         (right_probe_valid),
+    .probe_next_fast     (right_probe_next_fast),
+    .probe_next_valid    (right_probe_next_valid),
+    .probe_pairless      (right_probe_pairless)
   );
 
   // MERGE
@@ -396,6 +400,7 @@ module merge_join
     .left_view              (left_view),
     .left_valid             (left_view_valid),
     .left_end               (left_view_end),
+    .left_lookahead_last    (left_lookahead_last),
     .left_lanes             (left_lanes),
     .left_consume           (left_consume),
     .right_view             (right_view),
@@ -505,7 +510,21 @@ module merge_join
   logic [4:0]            pair_run_length;
   logic [ROW_BITS-1:0]   pair_run_right_row;
   logic [CODE_BITS-1:0]  pair_run_code;
+  logic [1:0]            pair_skip;
   logic                  pair_ready;
+  logic                  third_valid;
+  logic                  third_last;
+  logic [2:0]            third_count;
+  pair_t [3:0]           third_data;
+  logic                  third_run_pairs;
+  logic                  third_run_free;
+  logic [5:0]            third_run_base;
+  logic [4:0]            third_run_length;
+  logic [ROW_BITS-1:0]   third_run_right_row;
+  logic [CODE_BITS-1:0]  third_run_code;
+  logic                  third_taken;
+  logic [2:0]            third_sent;
+  logic                  third_done;
 
   pair_emitter u_pair_emitter (
     .clk                 (clk),
@@ -534,33 +553,61 @@ module merge_join
     .pair_run_length     (pair_run_length),
     .pair_run_right_row  (pair_run_right_row),
     .pair_run_code       (pair_run_code),
-    .pair_ready          (pair_ready)
+    .pair_skip           (pair_skip),
+    .pair_ready          (pair_ready),
+    .third_valid         (third_valid),
+    .third_last          (third_last),
+    .third_count         (third_count),
+    .third_data          (third_data),
+    .third_run_pairs     (third_run_pairs),
+    .third_run_free      (third_run_free),
+    .third_run_base      (third_run_base),
+    .third_run_length    (third_run_length),
+    .third_run_right_row (third_run_right_row),
+    .third_run_code      (third_run_code),
+    .third_taken         (third_taken),
+    .third_sent          (third_sent),
+    .third_done          (third_done)
   );
 
   output_packer u_output_packer (
-    .clk                (clk),
-    .rst                (rst),
-    .scan_en            (scan_en),
-    .pair_valid         (pair_valid),
-    .pair_last          (pair_last),
-    .pair_count         (pair_count),
-    .pair_data          (pair_data),
-    .pair_run_pairs     (pair_run_pairs),
-    .pair_run_free      (pair_run_free),
-    .pair_run_base      (pair_run_base),
-    .pair_run_length    (pair_run_length),
-    .pair_run_right_row (pair_run_right_row),
-    .pair_run_code      (pair_run_code),
-    .pair_ready         (pair_ready),
-    .read_index         (run_read_index),
-    .read_rows          (run_read_rows),
-    .free_count         (run_free_count),
-    .out_tdata          (out_tdata),
-    .out_tuser          (out_tuser),
-    .out_tvalid         (out_tvalid),
-    .out_tlast          (out_tlast),
-    .out_tready         (out_tready),
-    .join_close         (join_close)
+    .clk                 (clk),
+    .rst                 (rst),
+    .scan_en             (scan_en),
+    .pair_valid          (pair_valid),
+    .pair_last           (pair_last),
+    .pair_count          (pair_count),
+    .pair_data           (pair_data),
+    .pair_run_pairs      (pair_run_pairs),
+    .pair_run_free       (pair_run_free),
+    .pair_run_base       (pair_run_base),
+    .pair_run_length     (pair_run_length),
+    .pair_run_right_row  (pair_run_right_row),
+    .pair_run_code       (pair_run_code),
+    .pair_skip           (pair_skip),
+    .pair_ready          (pair_ready),
+    .third_valid         (third_valid),
+    .third_last          (third_last),
+    .third_count         (third_count),
+    .third_data          (third_data),
+    .third_run_pairs     (third_run_pairs),
+    .third_run_free      (third_run_free),
+    .third_run_base      (third_run_base),
+    .third_run_length    (third_run_length),
+    .third_run_right_row (third_run_right_row),
+    .third_run_code      (third_run_code),
+    .third_taken         (third_taken),
+    .third_sent          (third_sent),
+    .third_done          (third_done),
+    .read_index          (run_read_index),
+    .read_rows           (run_read_rows),
+    .free_count          (run_free_count),
+    .out_tdata           (out_tdata),
+    .out_tuser           (out_tuser),
+    .out_tvalid          (out_tvalid),
+    .out_tlast           (out_tlast),
+    .out_tready          (out_tready),
+    .join_close          (join_close)
   );
 
   // EXCEPTIONS

@@ -28,7 +28,21 @@ module pair_emitter
   output logic [4:0]                  pair_run_length,
   output logic [ROW_BITS-1:0]         pair_run_right_row,
   output logic [CODE_BITS-1:0]        pair_run_code,
-  input  logic                        pair_ready
+  output logic [1:0]                  pair_skip,
+  input  logic                        pair_ready,
+  output logic                        third_valid,
+  output logic                        third_last,
+  output logic [2:0]                  third_count,
+  output pair_t [3:0]                 third_data,
+  output logic                        third_run_pairs,
+  output logic                        third_run_free,
+  output logic [5:0]                  third_run_base,
+  output logic [4:0]                  third_run_length,
+  output logic [ROW_BITS-1:0]         third_run_right_row,
+  output logic [CODE_BITS-1:0]        third_run_code,
+  input  logic                        third_taken,
+  input  logic [2:0]                  third_sent,
+  input  logic                        third_done
 );
 
   // PAIR RANK
@@ -228,11 +242,52 @@ module pair_emitter
     end
   end
 
+  // THIRD RECORD
+  // The queue head is the record behind the pair select register, and the packer can start it in a beat that
+  // the pair select register's record leaves room in.
+  assign third_valid = queue_count != 3'd0;
+  assign third_last = queue_out.last;
+  assign third_count = queue_out.count;
+  assign third_data = queue_out.pairs;
+  assign third_run_pairs = queue_out.run_pairs;
+  assign third_run_free = queue_out.run_free;
+  assign third_run_base = queue_out.run_base;
+  assign third_run_length = queue_out.run_length;
+  assign third_run_right_row = queue_out.run_right_row;
+  assign third_run_code = queue_out.run_code;
+
+  // SENT PART OF THE THIRD RECORD
+  // The queue head moves into the pair select register in the same cycle in which the packer starts it, so
+  // the pairs already sent are taken off its run and its window pairs on the way. A head sent whole leaves
+  // the pair select register empty.
+  logic [4:0]  third_run;
+  logic [4:0]  third_run_sent;
+  logic [2:0]  third_window_sent;
+  record_t     queue_rest;
+  logic [1:0]  queue_skip;
+
+  assign third_run = queue_out.run_pairs ? queue_out.run_length : 5'd0;
+  assign third_run_sent = 5'(third_sent) < third_run ? 5'(third_sent) : third_run;
+  assign third_window_sent = third_sent - 3'(third_run_sent);
+
+  always_comb begin
+    queue_rest = queue_out;
+    queue_skip = '0;
+    if (third_taken) begin
+      queue_rest.run_base = ring_add(queue_out.run_base, 6'(third_run_sent));
+      queue_rest.run_length = queue_out.run_length - third_run_sent;
+      queue_rest.count = queue_out.count - third_window_sent;
+      queue_skip = third_window_sent[1:0];
+    end
+  end
+
   // PAIR SELECT REGISTER
   logic    select_load;
   record_t select;
+  logic    queue_done;
 
   assign select_load = select_free && (queue_count != 3'd0 || arrive);
+  assign queue_done = third_taken && third_done;
 
   logic pair_clock;
 
@@ -248,15 +303,17 @@ module pair_emitter
     if (rst) begin
       pair_valid <= 1'b0;
     end else if (select_free) begin
-      pair_valid <= queue_count != 3'd0 || arrive;
+      pair_valid <= queue_count != 3'd0 ? !queue_done : arrive;
     end
   end
 
   always_ff @(posedge pair_clock) begin
     if (queue_count != 3'd0) begin
-      select <= queue_out;
+      select <= queue_rest;
+      pair_skip <= queue_skip;
     end else begin
       select <= ranked;
+      pair_skip <= '0;
     end
   end
 
