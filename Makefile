@@ -174,7 +174,7 @@ sweep: $(SWEEP_DIR)/pass
 # its rate fails, unless the key below stands in signoff/pending. Joins with bank conflicts are timed and judged
 # like the others, and are listed with their figures. A join that the bench cannot time fails, pending or not.
 LATENCY_SEEDS_DIR := build/sim/latency_seeds
-LATENCY_SEEDS := 60
+LATENCY_SEEDS := 200
 LATENCY_SEEDS_KEY := latency_seeds
 
 $(LATENCY_SEEDS_DIR)/inputs.sha: FORCE

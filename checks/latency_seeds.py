@@ -17,7 +17,7 @@ NAMED = re.compile(r"latency join (.+?): \d+ keys, ")
 RANDOM = re.compile(r"latency: (\d+) joins timed, (\d+) not timed")
 SHAPES = ["1 x 1-8", "1-8 x 1", "0-3 x 0-3", "1 x 1 with gaps", "0-2 x 1-6", "1 x fixed fan-out"]
 
-DRAIN_JOINS = 2
+DRAIN_JOINS = 3
 DRAIN_LATE = re.compile(r"ERROR \[drains\] cycle \d+: join (\d+) pair \d+ \(left code \d+\): out in cycle \d+, "
                         r"\d+ cycles after its slot")
 DRAIN_SUMMARY = re.compile(r"latency join (.+?): \d+ keys, \d+ pairs expected, \d+ seen, (?:timed|NOT TIMED), "
