@@ -16,7 +16,9 @@ route-15 RTL found while tests were written for the mutant check, and no review 
 Rows X1 to X5 come from the review of the sixth latency attempt (pairless right beats dropped, run starts at
 lane 3, next-run starts past the window, and the fifth attempt's rules), which was read against the
 requirements, the specification and the RTL once a first version of both was written. That review worked
-each suspected fault in simulation on a scratch copy of the bench.
+each suspected fault in simulation on a scratch copy of the bench. Rows X6 and X7 come from the review of the
+seventh latency attempt (a third record in a beat, the lane-5 key end and the lane-3 start that yields to a
+carry), held in the same way on the RTL and the specification of the change.
 
 .. list-table::
    :header-rows: 1
@@ -375,32 +377,51 @@ each suspected fault in simulation on a scratch copy of the bench.
      - ``+test=slow_mixes``
    * - _`X5`
      - The latency run's 30 random joins pass at their committed seed only. Over seeds 1 to 60 the route-15
-       RTL leaves pairs 13 or 14 cycles after their slot at 22 seeds, and the first version of route-16's RTL
-       at 19. The late joins are random mixes of small keys (zero to three left and right tuples, with keys
-       without left or without right tuples) and the mix of 1 x 1, 1 x n and n x 1 keys, where the unit
-       drains a backlog below four pairs a cycle near the end of the streams.
+       RTL leaves pairs 13 or 14 cycles after their slot at 22 seeds, and route-16's RTL at 12 (45 of seeds 1
+       to 200). The late joins are random mixes of small keys and the mix of 1 x 1, 1 x n and n x 1 keys, where
+       both streams were held for most of the join, so the excused pairs sit at the bound, and one output beat
+       of fewer than four pairs in the drain makes a pair late. Two directed joins reproduce them (``+test=drains``,
+       joins A and B).
      - serious
-     - Partly fixed: a run whose key has no right tuple now ends in COLLECT without a record (specification,
-       section Merge, runs and the run buffer), and route-16's RTL leaves pairs 13 cycles after their slot at
-       12 seeds of 60, none at 14, and runs the mix at 3.898 pairs a cycle at one seed. Traces of all 15 late
-       joins give two causes. In both, the streams were held for most of the join, so the excused pairs sit
-       at the bound and the first pairs that are not excused have no slack left; one output beat of fewer
-       than four pairs in the drain then gives 13 cycles. In the small-key mixes the short beats come from the
-       merge stage: a key of three left tuples in lanes 2 to 4 takes the run path at three pairs a cycle (8
-       of 9 joins), and a split last right tuple is not carried while a key behind it could start a run at
-       lane 3, which leaves a cycle of one pair. In the mix of wide keys the merge stage is ahead and the
-       record queue holds records, but a beat draws on two records at most, so a one- or two-pair window
-       record made beside a run start at lane 1 leaves a beat of two or three pairs while the run record
-       waits behind it. Directed joins reproduce both (3x3, 3x0, 2x2, 0x3, 2x2, 0x3, 0x3, 1x3, 1x2, 1x2, 2x1,
-       3x3, 3x3, 3x1, 2x0, 2x2 at 3.000 pairs a cycle; and 1x10, 22x1, seven 1x1, 17x1, 1x1, 1x14, 1x17,
-       10x1, 1x1, 13x1, 1x16, 10x1). A fix needs a third record in a beat (pair path), a lane-3 start that
-       yields to a carry, and a second left lookahead tuple (merge decision), none of which was built. At 22
-       other seeds a random join of shape 2 or 3 holds a right beat with a bank conflict (two codes eight
-       apart, where keys without right tuples leave a gap). The specification now gives a conflict's cost
-       (section Pipeline and latency), and the bench times these 26 joins under it: none has a late pair,
-       and the longest is 10 cycles after the slot. A join that the bench cannot time now fails the run.
-     - ``make latency-seeds``, which runs the latency run at seeds 1 to 60 and the directed joins as
-       ``+test=drains`` (listed miss ``latency_seeds`` in ``signoff/pending``, open)
+     - Fixed for the drain by the seventh attempt (specification, sections Merge, runs and the run buffer, Pair
+       path, and Drains after a held join, cycle by cycle). A beat takes pairs from a third record, the head
+       of the record queue, so a small window record made beside a run start no longer leaves a short beat
+       while the run record waits. A key of three left tuples in lanes 2 to 4 that the lookahead shows
+       complete waits and is paired in the window instead of taking the run path at three pairs a cycle, and a
+       lane-3 run start yields to a carry. Route-17's RTL has no late pair at seeds 1 to 60, which built the
+       change, nor in either drain join (11 and 12 cycles). Seeds 61 to 200, run afterwards, leave 13 cycles at
+       5 seeds, all in the mix of wide keys, where a run of 23 tuples behind three short runs has its record
+       made ten cycles after its first tuple entered (the run budget's edge, not the drain). The specification
+       now also gives a bank conflict's cost, so every join of every seed is timed; on route-16's RTL one
+       conflict join of 200 seeds was late, on route-17's none.
+     - ``make latency-seeds``, now at seeds 1 to 200, and ``+test=drains`` (the late seeds stay listed as
+       ``latency_seeds`` in ``signoff/pending``)
+   * - _`X6`
+     - Keys of 1 x 1, 1 x 1 and 3 x 3, repeated, at full rate. The 3 x 3 key waits in lanes 2 to 4 under the
+       lane-5 key end while the window takes the two one-to-one keys ahead of it, so the merge stage sends 4,
+       2 and 4 window pairs in three cycles. The streams are held for most of the join, and 3 pairs leave 13
+       cycles after their slot, at 3.607 pairs a cycle (route-16's RTL, which took the run path: 8 late at
+       2.750).
+     - serious
+     - Not fixed. Taking the run path instead is worse. Pairing the key from lanes 2 to 4 in the same cycle
+       would need the lookahead in the pair matrix, which was not built. The other shapes of this kind improve:
+       3 x 4, 3 x 5 and 3 x 2 keys behind two 1 x 1 keys, and 1 x 2, 1 x 1 and 3 x 3 keys, have no late pair,
+       against 5 to 14 late pairs on route-16's RTL.
+     - ``+test=drains`` (third directed join, a listed miss under ``latency_seeds``); the passing shapes in
+       ``+test=slow_mixes``
+   * - _`X7`
+     - A third record that never frees its ring entries. The ring's occupancy is cleared when the join closes,
+       so the leaked entries vanish before the ports can show them. A copy of the packer with that fault passed
+       ``+test=drops`` and the random run with disorder, and a 1,600-key join behind a toggling sink levelled
+       off at 13 leaked entries without stopping. Only a scratch probe that reads the ring at each join close
+       caught it.
+     - moderate
+     - Open. A check that the ring and the free count are empty when a join closes needs a simulation-only
+       assertion in the merge stage, since the sign-off refuses a bench that reaches inside the design (row
+       X3). It was not added. The scratch probe found the ring empty at every join close in all runs of the
+       review (the bench list's function runs, the latency run at seeds 1 to 60, random seeds 3 to 26 with
+       disorder and the drop runs at seeds 2 to 9). The rate loss of a leak shows only in ``+test=slow_mixes``.
+     - the review's scratch probe only (no committed run)
 
 The review of the fourth attempt also raised five minor points, all corrected in the text: a carry is made in
 MERGE only and never in a cycle that could start a run; the COLLECT next-run start still takes a key of two

@@ -745,3 +745,156 @@ reproduce both (row X5). A fix needs a third record in a beat, a lane-3 start th
 second left lookahead tuple; it was not built. The joins that the bench could not time hold a right beat with
 a bank conflict, which keys without right tuples make possible in shapes 2 and 3; with that condition relaxed
 in a probe copy of the bench, none of them has a late pair.
+
+Attempt 7: full beats in the drain after a held join
+----------------------------------------------------
+
+The seventh attempt takes on the two causes of design review row X5. It was written into the specification
+first (sections Merge, runs and the run buffer, Modes, Pair path, and the cycle tables in section Drains after a
+held join, cycle by cycle), then built in three parts, each measured alone on a scratch copy of the RTL and
+then all together:
+
+- Third record in a beat (pair path). The packer fills a beat from the rest of the record it holds, the record
+  in the pair select register and the first pairs of the record at the head of the queue. The head moves into
+  the pair select register in the same cycle with the pairs already sent taken off.
+- Lane-5 key end (merge stage). The left head window registers whether the lookahead holds the last tuple of
+  its key, from a compare with the queued tuple behind it. A key that fills lanes 2 to 4 and is seen complete
+  waits and is paired in the window, unless the right view shows at most one right tuple of it.
+- Lane-3 start yields to a carry (merge stage). A carry is made beside a key at lane 3, whose run waits.
+
+Before the parts were built, the latency rule for bank conflicts went into the specification, so that the
+bench times every join (section Pipeline and latency). Seeds 1 to 60 of the latency run and the two directed
+joins of ``+test=drains`` were used to build and compare the parts. Seeds 61 to 200 were run once the whole
+change passed those, and on route-16's RTL at the same time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL, seeds 1 to 60
+     - seeds with late pairs
+     - longest
+     - seeds below rate
+     - drain join A
+     - drain join B
+   * - route-16
+     - 12
+     - 13
+     - 1 (3.898)
+     - 13, 1 late
+     - 13, 3 late
+   * - third record alone
+     - 3
+     - 13
+     - 0 (3.931)
+     - 13, 1 late
+     - 12
+   * - lane-5 key end alone
+     - 8
+     - 13
+     - 1 (3.898)
+     - 12
+     - 13, 3 late
+   * - lane-3 start yields alone
+     - 10
+     - 13
+     - 1 (3.898)
+     - 12
+     - 13, 3 late
+   * - both merge-stage rules
+     - 6 (all in the mix of wide keys)
+     - 13
+     - 1 (3.898)
+     - 11
+     - 13, 3 late
+   * - all three (route-17)
+     - 0
+     - 12 (2 seeds)
+     - 0 (3.931)
+     - 11
+     - 12
+
+The rows of the single parts were measured with the bench before its bank-conflict rule, which left the joins
+with a conflict untimed at 22 seeds; the first and last rows are from the bench with the rule, where every join
+is timed. The whole bench list and the sweep passed on every row, and a comparison of every rate and
+longest-latency line of the bench list and the 60 seed logs with route-16's found none worse on the merge-stage
+rows. On the pair-path row every rate rose or stayed, the mix of wide keys from 3.935 to 3.946 and the 1 x 1
+and 6 x 1 join of ``+test=slow_mixes`` from 3.904 to 3.942.
+
+``make latency-seeds`` at seeds 1 to 200, its default from this attempt on, on both RTL versions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - latency run, seeds 1 to 200
+     - route-16 RTL
+     - route-17 RTL
+   * - seeds with late pairs
+     - 45 (13 cycles)
+     - 5 (13 cycles, seeds 80, 98, 119, 148 and 182)
+   * - seeds with a join below its rate
+     - 1
+     - 0
+   * - seeds with bank-conflict joins, all timed
+     - 69 (longest 13 cycles in them, 4 late pairs at seed 120)
+     - 69 (longest 10 cycles in them)
+   * - drain joins with late pairs
+     - 2 of 2
+     - 0 of 2
+
+The five late seeds of route-17 are all the mix of 1 x 1, 1 x n and n x 1 keys (join 35), with 3 to 8 pairs
+at 13 cycles. The trace of seed 80 shows the cause, which is not the drain. A run of 23 left tuples starts at
+lane 2 behind three short runs started in consecutive cycles, which left the view four cycles behind the
+input. The run's record is made ten cycles after its first tuple entered, and its first pairs leave three
+cycles later. The run budget in section Pipeline and latency gives runs of 22 to 25 nothing in hand, and the
+lag of the view behind short runs costs one more cycle. A fix needs the run's first pairs sooner, for example
+a first record before the collection ends, which was not built.
+
+The review of the change also found a join that misses the bound, keys of 1 x 1, 1 x 1 and 3 x 3 at full rate:
+the 3 x 3 key waits in lanes 2 to 4 while the window takes the two one-to-one keys ahead of it, so the merge
+stage sends 4, 2 and 4 pairs in three cycles, and 3 pairs leave 13 cycles after their slot at 3.607 pairs a
+cycle (route-16's RTL: 8 late at 2.750). It is the third directed join of ``+test=drains`` and stays a listed
+miss (design review row X6).
+
+The change adds 2,872 cells and 348 um2 to the synthesized netlist (63,347 cells of 18,638 um2 against
+60,475 of 18,290), and route-17's outline at 53% is 181.9 x 218.2 um (39,689 um2), over the goal of
+39,000 um2, which is listed in ``signoff/pending``. ``make synth-units`` (three threads, as for route-16's
+figures) gives the growth by unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - route-16 RTL
+     - route-17 RTL
+     - change
+   * - ``u_output_packer`` (third record: window pair select, run buffer read)
+     - 6,618 cells, 983.3 um2
+     - 7,960 cells, 1,153.0 um2
+     - +169.7 um2
+   * - ``u_left_window`` (key end of the lookahead)
+     - 7,106 cells, 1,068.6 um2
+     - 7,406 cells, 1,112.1 um2
+     - +43.5 um2
+   * - ``u_pair_emitter`` (queue head sent in part)
+     - 8,750 cells, 1,746.9 um2
+     - 8,867 cells, 1,775.2 um2
+     - +28.3 um2
+   * - ``u_run_buffer`` (third record's read index)
+     - 9,104 cells, 1,571.2 um2
+     - 9,351 cells, 1,598.5 um2
+     - +27.3 um2
+   * - ``u_merge_core``
+     - 8,993 cells, 1,144.0 um2
+     - 8,802 cells, 1,132.2 um2
+     - -11.8 um2
+   * - ``u_right_window`` (unchanged logic)
+     - 11,339 cells, 1,763.7 um2
+     - 11,242 cells, 1,761.6 um2
+     - -2.1 um2
+   * - total with every module kept
+     - 64,090 cells, 18,504.4 um2
+     - 65,807 cells, 18,759.4 um2
+     - +255.0 um2
+
+The unit figures move by up to 300 cells between runs with other thread counts, in units that did not
+change, so only the larger entries are read as the change's. Layout of route-17 is in ``route_17.rst``.

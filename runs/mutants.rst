@@ -1,6 +1,41 @@
 Mutant survivors: tests and proofs
 ==================================
 
+Route-17's RTL
+--------------
+
+The seventh latency attempt changed the pair path, the left head window and the merge stage. ``signoff run
+signoff/merge_join.toml --only mutants,coverage`` on a scratch clone with that RTL and the bench before its
+directed joins for the attempt caught 27 of 30 mutants, with one proved equivalent and one set aside, and 20
+of 20 in control logic. Lines were 99.86% covered (1,451 of 1,453) and branches 99.59% (482 of 484); the
+lines never reached are ``merge_core.sv`` 719 and 720, as before. Three mutants survived, numbered as in that
+run's ``mutants.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - no.
+     - mutation
+     - answer on route-17's RTL
+   * - 1
+     - ``mask_block[j]`` stuck at 0 in one unrolled copy (``merge_core.sv:581``)
+     - route-16's survivor 1. The lane-0 induction proof (its patch and both miters brought to the new line
+       numbers and the new ``left_lookahead_last`` input, driven freely) ran again with ``make mutant-induction
+       mutant-induction-negative``: sby PASS in 856 s (139 s on route-16's RTL, against the make rule's limit of
+       1,500 s), and its negative case, the lane-1 patch, fails in 4 s with a counterexample
+   * - 26
+     - ``r_visible[1]`` stuck at 0 in ``lookahead_none`` (``merge_core.sv:371``), new logic of this attempt
+     - changes only when a complete key without right tuples in lanes 2 to 4 starts its run. Applied by hand,
+       it takes the join of alternating 2 x 1 and 3 x 0 keys of ``+test=slow_mixes`` from 1.500 to 1.333 pairs
+       a cycle. That join is now held to 1.5 pairs a cycle, and the mutated copy fails it (BENCH FAIL, "latency
+       join 2x1 and 3x0: 1.333 pairs a cycle, below 1.5"), while the RTL passes
+   * - 28
+     - ``record_left_run`` stuck at 1 after ``if (single_done)`` (``merge_core.sv:745``)
+     - route-16's survivor 25. The induction proof passes again (sby PASS, 234 s), and its negative case fails in 15 s with a counterexample
+
+Sign-off counts a survivor that only a proof answers as a survivor, so its figure stays at 27 of 30 until it
+draws other mutants.
+
 Route-16's RTL
 --------------
 

@@ -207,3 +207,14 @@ Cells count every instance but the macros and fill, taps and port buffers includ
      - 56.9%
      - 80,185
      - ``route_16.rst``
+   * - route-17
+     - seventh latency attempt
+     - GDS, slack and electrical checks of sign-off
+     - +38.5 (sign-off), +21.8 (flow)
+     - 0
+     - +7.2 (sign-off), +9.6 (flow)
+     - 5
+     - 0
+     - 56.8%
+     - 84,178
+     - ``route_17.rst``

@@ -1,0 +1,110 @@
+Route-17: the seventh latency attempt to GDS
+============================================
+
+Route-17 is built from the RTL of the seventh latency attempt (run record "Wide-key latency attempts",
+attempt 7), with the flow, floorplan rules and constraints of route-16 unchanged, by ``make gds THREADS=8
+LAYOUT_THREADS=8`` on a scratch clone. The die follows the netlist at 53% utilization.
+
+Synthesis gives 63,347 cells of 18,638 um2 against route-16's 60,475 of 18,290, so the die grows from
+180.4 x 216.0 um (38,969 um2) to 181.9 x 218.2 um (39,689 um2), over the specification's goal of
+39,000 um2. The goal is listed in ``signoff/pending`` with both figures and the units that grew. Nothing was
+padded or cut to meet it, and since the goal follows the netlist, no whole sign-off was run on this build.
+
+The layout was judged at placement first, with the third record alone and then with the whole change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - core
+     - cells at placement
+     - worst setup (ideal clocks)
+     - total negative slack
+     - overflow
+   * - route-16
+     - 176.1 x 211.7 um
+     - 74,812
+     - -199.2 ps
+     - -6,877 ps
+     - 59
+   * - third record alone
+     - 177.4 x 213.8 um
+     - 77,996
+     - -98.9 ps (an output port behind a buffer chain)
+     - -325 ps
+     - 74
+   * - route-17
+     - 177.6 x 213.8 um
+     - 78,094
+     - -60.6 ps (crossbar select to the right window)
+     - -792 ps
+     - 88
+
+None of the paths at placement ran through the new logic, and the clock tree and repair close them as on
+route-16. The flow's own reports at each stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS
+     - hold at FF
+     - cells and taps
+     - overflow
+   * - clock tree
+     - +29.3 ps
+     - +7.9 ps
+     - 75,654 and 6,829
+     -
+   * - global route
+     - +12.6 ps
+     - -0.1 ps
+     - 76,788 and 6,829
+     - 5 tracks on 7 gcell edges
+   * - detailed route
+     - +13.5 ps
+     - +1.3 ps
+     - 76,788 and 6,829
+     - 5 tracks on 6 gcell edges before detailed routing
+   * - ECO round, final
+     - +21.8 ps
+     - +9.6 ps
+     - 77,349 and 6,829 (56.8%)
+     -
+
+The router and the antenna check report no violation. Sign-off's slack and electrical checks on the final
+database (``signoff run signoff/merge_join.toml --only slack,electrical``)::
+
+    PASS  electrical   19 of 19 items passed, 1052 s
+    PASS  slack        63 of 63 items passed, 1055 s
+    figures: period_ns=1.176 setup_slack_ns=0.038469 hold_slack_ns=0.007221
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - worst setup at SS
+     - worst hold at FF
+   * - func
+     - +38.5 ps, ``u_merge_core.run_length[41]`` to the enable of ``u_left_window.g_slot[2].u_gate``
+     - +7.2 ps, ``u_pair_emitter.queue_entries[1230]`` to ``queue_entries[3013]``
+   * - shift
+     - +1,680.5 ps, ``u_tap_controller.tdo`` to ``tdo``
+     - +7.2 ps, the same path as func
+   * - mbist
+     - +38.5 ps, the same path as func
+     - +7.2 ps, the same path as func
+
+Against route-16's whole sign-off, setup fell from +46.7 to +38.5 ps and hold rose from +6.0 to +7.2 ps. The
+clock skew check (``make skew``) gives 38.8 ps at SS and 25.4 ps at FF over all ``clk`` sinks, against the limit
+of 80 ps (route-16: 41.4 and 24.5 ps).
+
+The routed die (``runs/layout.png``, made by ``make run-picture`` from the final database):
+
+.. image:: layout.png
+   :width: 300
+   :alt: route-17, routed
+
+Not run on this build: the whole sign-off and the release run (the die-area goal is missed), equivalence of
+the placed and final netlists, the scan and MBIST netlist simulations and the views.
+The function checks of this RTL (bench, coverage and mutants) ran in the CI dry run of the landing.
