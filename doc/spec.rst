@@ -893,7 +893,7 @@ Three 1 x 1 keys, then a 4 x 1 key, repeated. Each 4 x 1 key that reaches the lo
 Drains after a held join, cycle by cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The two directed joins of the run ``+test=drains`` hold both streams for most of the join, so that the excused
+The first two directed joins of the run ``+test=drains`` hold both streams for most of the join, so that the excused
 pairs leave at the bound and the pairs of the streams' last beats have no cycle in hand. Every output beat of
 the drain must then carry four pairs. The tables below come from the simulator's trace of the seventh
 attempt's RTL, from a copy of the bench that prints the merge stage each cycle, written as in the tables above,
@@ -1347,9 +1347,9 @@ A pair is then due when the later of its tuples counts as entering, and everythi
 not let the conflict's own hold-off excuse pairs, because the first two rules already give its delay, and an
 excuse would take every pair of the right tuples in flight at that time out of the bound. A hold-off that
 outlasts those cycles comes from a backlog and excuses pairs as before. In the latency run, keys without right
-tuples leave gaps in the right codes, so a beat can hold two codes eight apart. Over seeds 1 to 60 on
-route-16's RTL (``make latency-seeds``), 26 random joins hold such a beat, and all of them are timed with no
-pair later than 10 cycles after its slot.
+tuples leave gaps in the right codes, so a beat can hold two codes eight apart. Over seeds 1 to 200
+(``make latency-seeds``), joins with such a beat occur at 69 seeds, and on the present RTL all of them are
+timed with no pair later than 10 cycles after its slot.
 
 Queue depths
 ~~~~~~~~~~~~

@@ -818,7 +818,10 @@ with a conflict untimed at 22 seeds; the first and last rows are from the bench 
 is timed. The whole bench list and the sweep passed on every row, and a comparison of every rate and
 longest-latency line of the bench list and the 60 seed logs with route-16's found none worse on the merge-stage
 rows. On the pair-path row every rate rose or stayed, the mix of wide keys from 3.935 to 3.946 and the 1 x 1
-and 6 x 1 join of ``+test=slow_mixes`` from 3.904 to 3.942.
+and 6 x 1 join of ``+test=slow_mixes`` from 3.904 to 3.942. The same comparison of the whole change against
+route-16's RTL, join by join over the bench list (47 joins that both benches run) and over seeds 1 to 60 with
+the drain joins (1,322 joins), found no join with a lower rate or a longer latency, and the whole sweep passed
+with no late join, longest 12 cycles, as on route-16.
 
 ``make latency-seeds`` at seeds 1 to 200, its default from this attempt on, on both RTL versions:
 

@@ -33,8 +33,10 @@ run's ``mutants.csv``:
      - ``record_left_run`` stuck at 1 after ``if (single_done)`` (``merge_core.sv:745``)
      - route-16's survivor 25. The induction proof passes again (sby PASS, 234 s), and its negative case fails in 15 s with a counterexample
 
-Sign-off counts a survivor that only a proof answers as a survivor, so its figure stays at 27 of 30 until it
-draws other mutants.
+Sign-off counts a survivor that only a proof answers as a survivor. In the CI dry run of commit c1b3357, with
+the bench's joins for the attempt, the check caught 28 of 30 (one proved equivalent, one set aside) and 20 of
+20 in control logic, and its survivors were 1 and 28 alone, so 26 is killed by the committed bench. Lines and
+branches were covered as above (99.86% and 99.59%).
 
 Route-16's RTL
 --------------

@@ -99,6 +99,19 @@ Against route-16's whole sign-off, setup fell from +46.7 to +38.5 ps and hold ro
 clock skew check (``make skew``) gives 38.8 ps at SS and 25.4 ps at FF over all ``clk`` sinks, against the limit
 of 80 ps (route-16: 41.4 and 24.5 ps).
 
+The bump feed points were written again for the new die (``make power-sources``), since those of route-16 left
+20 points off this die's bumps. Static IR drop at the virus's power, from ``signoff run ... --only power,ir`` on
+the final database and the IR report (``checks/ir_report.py``)::
+
+    PASS  power        4 of 4 items passed, 700 s
+    power 36.16 mW: macros 24.16, clock 2.51, logic 9.50
+    rail   drop mV      %  x1.25 mV  x1.25 %     x um     y um  place
+    VDD       5.06   0.80      6.33     1.00   174.85   156.33  north east
+    VSS       3.69   0.59      4.61     0.73   119.83   130.14  die centre
+
+Against route-16 (35.79 mW, 0.63% on each rail) the power grows with the logic, and the VDD worst spot moves
+to the north-east corner beside the last tail store.
+
 The routed die (``runs/layout.png``, made by ``make run-picture`` from the final database):
 
 .. image:: layout.png
@@ -106,5 +119,13 @@ The routed die (``runs/layout.png``, made by ``make run-picture`` from the final
    :alt: route-17, routed
 
 Not run on this build: the whole sign-off and the release run (the die-area goal is missed), equivalence of
-the placed and final netlists, the scan and MBIST netlist simulations and the views.
-The function checks of this RTL (bench, coverage and mutants) ran in the CI dry run of the landing.
+the final netlist, the scan and MBIST netlist simulations and the views. A CI dry run of commit c1b3357 from a
+clean clone with an empty home folder passed in 376 s (6 passed, 0 failed), with the flow to global placement,
+the equivalence of the placed netlist, the early sign-off on the placed design and the function checks of this
+RTL::
+
+    PASS  bench        16 of 16 items passed, 176 s
+    PASS  coverage     3 of 3 items passed, 209 s
+    PASS  mutants      2 of 2 items passed, 322 s
+    figures: bench_pairs_per_cycle=3.9159 bench_max_pair_latency_cycles=9 bench_pairs_per_cycle_with_turnaround=3.9103
+    function checks ended after 374 s
