@@ -40,8 +40,8 @@ The layout was judged at placement first, with the third record alone and then w
      - -792 ps
      - 88
 
-None of the paths at placement ran through the new logic, and the clock tree and repair close them as on
-route-16. The flow's own reports at each stage:
+None of the ten worst paths at placement ran through the new logic, and the clock tree and repair close them
+as on route-16. The flow's own reports at each stage:
 
 .. list-table::
    :header-rows: 1
