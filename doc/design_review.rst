@@ -416,12 +416,16 @@ carry), held in the same way on the RTL and the specification of the change.
        off at 13 leaked entries without stopping. Only a scratch probe that reads the ring at each join close
        caught it.
      - moderate
-     - Open. A check that the ring and the free count are empty when a join closes needs a simulation-only
-       assertion in the merge stage, since the sign-off refuses a bench that reaches inside the design (row
-       X3). It was not added. The scratch probe found the ring empty at every join close in all runs of the
-       review (the bench list's function runs, the latency run at seeds 1 to 60, random seeds 3 to 26 with
-       disorder and the drop runs at seeds 2 to 9). The rate loss of a leak shows only in ``+test=slow_mixes``.
-     - the review's scratch probe only (no committed run)
+     - Closed. An immediate assertion in the merge stage checks that the ring's occupancy and the free count
+       are zero in every cycle that clears them at a join's close. Synthesis reads the RTL without assertions,
+       and the synthesized netlist is byte for byte that of route-17. The review's leaking third record is the
+       deliberate-fault patch ``tests/faults/third_record_leak.patch`` under ``[[fault]]`` in the sign-off
+       configuration. On it the sign-off bench failed 7 of its 12 runs on the assertion (``cases``,
+       ``latency``, ``slow_mixes``, ``drops``, both random runs and ``mbist``), and the simulator's bench list
+       failed the same 7. On the design every run of both passed. The latency run over seeds fails on any
+       error line (``make latency-seeds`` at seeds 1 to 4 on the fault: LATENCY SEEDS ERROR on all four seeds
+       and the drain joins), and the sweep fails on the simulator's exit status, which an assertion error sets.
+     - ``[[fault]]`` third_record_leak (sign-off's faults check); every bench run
 
 The review of the fourth attempt also raised five minor points, all corrected in the text: a carry is made in
 MERGE only and never in a cycle that could start a run; the COLLECT next-run start still takes a key of two

@@ -1247,4 +1247,16 @@ module merge_core
 
   assign record = {record_type_q, record_left_code, record_right_code, 12'd0, record_row};
 
+  // RING-LEAK CHECK (design review row X7)
+  // A join closes only after its last pair has left, so every ring entry that it wrote has been freed and no
+  // free count is still on its way: a leaked entry would otherwise vanish in the clear without showing at the
+  // ports. An immediate assertion, for simulation only: synthesis reads the RTL without assertions.
+  always_ff @(posedge clk) begin
+    if (!rst && clear) begin
+      assert (occupancy == '0 && run_free_count == '0)
+        else $error("merge_core: a join closes with %0d ring entries written and not freed and a free count of %0d",
+                    occupancy, run_free_count);
+    end
+  end
+
 endmodule

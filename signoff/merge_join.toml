@@ -73,3 +73,8 @@ reason = "BIST status crosses into tck bit by bit through two-flop synchronizers
 scheme = "other"
 from = ["trst_n"]
 reason = "trst_n is the TAP's asynchronous reset of IEEE 1149.1; in Test-Logic-Reset every tck register's next value equals its reset value and tms is high while trst_n rises, so its release changes no state"
+
+# FAULTS
+[[fault]]
+patch = "tests/faults/third_record_leak.patch"
+fails = "bench"
