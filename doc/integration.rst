@@ -1,21 +1,23 @@
 Merge-join unit: integration notes
 ==================================
 
-``merge_join`` is handed to chip integration as a hard block of 180.41 x 216.00 um (core 176.09 x 211.68 um)
+``merge_join`` is handed to chip integration as a hard block of 181.93 x 218.16 um (core 177.61 x 213.84 um)
 in ASAP7, with its 12 SRAM macros inside. Signal pins stand on the west, east and south edges, and both
 supplies are pins on M9 over the whole block, where the bumps land. The accelerator places 16 copies, and every
 copy takes the same views.
 
-Every figure below names the run it comes from. Route-16 is the layout that is handed off. It was built and
-signed off whole from a clean clone of commit fdea3bf, with the RTL of commit ab6ca36 (the sixth latency
-attempt, with 24 run-buffer entries, a 44-entry ring, a queue of six ranked records and the carried remainder)
-and the floorplan fix of commit 5486fd0. A figure of an older run is given only for comparison, with its run,
-and the runs table lists every run.
+Every figure below names the run it comes from. Route-17 is the layout that is handed off. It was built to
+GDS with the RTL of commit 856bfd7 (the seventh latency attempt, which adds a third record to a pair beat and
+the lookahead's key end in the left head window) and with route-16's flow, floorplan rules and constraints.
+Its timing, electrical, power and IR figures come from sign-off's checks of those items on its final database,
+and the rest from the project's own checks on its final netlist and views. A whole sign-off has not been run
+on route-17 (section What was not checked). A figure of an older run is given only for comparison, with its
+run, and the runs table lists every run.
 
 Outline and pins
 ----------------
 
-The pins below were read from route-16's routed DEF. Positions are pin centres in um from the die's lower
+The pins below were read from route-17's routed DEF. Positions are pin centres in um from the die's lower
 left corner, along the edge (y on the west and east edges, x on the south edge). The north edge carries no
 pin.
 
@@ -32,74 +34,74 @@ pin.
    * - left stream
      - west
      - M4
-     - 186
-     - 108.012 to 134.124
-     - in
+     - 190
+     - 109.164 to 138.732
+     - in, ``left_tready`` out
    * - left stream
      - west
      - M6
-     - 142
-     - 108.048 to 134.032
-     - in, ``left_tready`` out
+     - 138
+     - 109.200 to 138.768
+     - in
    * - right stream
      - west
      - M4
-     - 200
-     - 39.756 to 99.948
+     - 203
+     - 45.420 to 100.716
      - in, ``right_tready`` out
    * - right stream
      - west
      - M6
-     - 127
-     - 39.696 to 99.984
+     - 124
+     - 45.456 to 100.624
      - in
    * - pair stream
      - east
      - M4
-     - 319
-     - 58.380 to 129.516
+     - 303
+     - 54.540 to 130.860
      - out
    * - pair stream
      - east
      - M6
-     - 200
-     - 58.384 to 129.552
+     - 216
+     - 66.960 to 130.832
      - out, ``out_tready`` in
    * - exception channel
      - east
      - M4
      - 75
-     - 140.460 to 149.580
-     - out
+     - 141.804 to 150.924
+     - out, ``exc_tready`` in
    * - exception channel
      - east
      - M6
      - 56
-     - 140.432 to 149.648
-     - out, ``exc_tready`` in
+     - 141.840 to 150.928
+     - out
    * - clock and reset
      - south
      - M5
      - 2
-     - 150.924 to 151.692
+     - 152.172 to 152.940
      - in
    * - TAP
      - south
      - M5
      - 5
-     - 151.116 to 151.596
+     - 152.364 to 152.844
      - in, ``tdo`` out
    * - scan
      - south
      - M5
      - 34
-     - 151.020 to 176.364
-     - ``scan_out`` at 154.188 to 156.108, ``scan_in`` at 151.788 to 176.364
+     - 152.268 to 177.804
+     - ``scan_out`` at 154.476 to 156.396, ``scan_in`` at 153.036 to 177.804
    * - ``VDD``, ``VSS``
      - whole block
      - M9
      - 1 each
-     - 32 and 33 straps, below
+     - 33 straps each, below
      - supply
 
 That is 1,346 signal pins and two supply pins. The single pins of the south edge stand close together east of
@@ -111,31 +113,31 @@ the map-bank row:
    * - pin
      - x (um)
    * - ``rst_n``
-     - 150.924
+     - 152.172
    * - ``scan_en``
-     - 151.020
+     - 152.268
    * - ``tck``
-     - 151.116
+     - 152.364
    * - ``tdi``
-     - 151.212
+     - 152.460
    * - ``tdo``
-     - 151.308
+     - 152.556
    * - ``test_mode``
-     - 151.404
+     - 152.652
    * - ``tms``
-     - 151.500
+     - 152.748
    * - ``trst_n``
-     - 151.596
+     - 152.844
    * - ``clk``
-     - 151.692
+     - 152.940
 
 - Pin shapes touch the die edge. They are 0.084 x 0.024 um on M4, 0.069 x 0.032 um on M6 and 0.024 x 0.084 um
   on M5.
 - The pin regions keep 4 um clear of every corner. The south pins may only lie east of the map-bank row, from
-  1 um past the last bank's edge (x 150.86) to 4 um short of the south-east corner (x 176.41). Within those
+  1 um past the last bank's edge (x 152.11) to 4 um short of the south-east corner (x 177.93). Within those
   regions the pins were placed where their logic sits, so the west and exception bands above are narrower than
-  their regions. The south pins span their whole region, and the pair stream's band runs from 4.4 um above the
-  bottom of its region (y 54.0 to 129.6) to its top.
+  their regions. The south pins and the pair stream span their whole regions, the pair stream from y 54.5 to
+  130.9.
 - Inside the block each SRAM has a placement keep-out of 1.0 um in x and 1.08 um in y, which the floorplan
   check holds.
 - The abstract blocks M1 to M8 and the implant layers over the whole outline. M8 holds the block's straps.
@@ -179,13 +181,13 @@ pad feeds the M9 straps of its net that run under it. The pad centres are:
      - VSS
 
 Each rail has eight bumps. The grid ends at y 200 um, so the strip north of y 200 um holds no bump. The pads
-of the column at x 175 um reach 4.6 um past the east edge, so fewer straps run under them. They are fed at 20
-points for a VDD pad and 30 for a VSS pad, where the other pads have 30 to 40. The feed points number 260 for
-VDD and 280 for VSS. The point farthest from a VDD bump is the north-west corner (85 um), and from a VSS bump
-the south-west corner (79 um). The feed points under each pad are written into the sign-off configuration
-from the routed layout by a committed script, and sign-off stops when they no longer fit the die. The IR
-figures hold for these bump sites only. A top whose bump grid is offset from the block's corner moves the
-feed points, and the block must then be measured again with the top's sites.
+of the column at x 175 um reach 3.1 um past the east edge, so fewer straps run under them. They are fed at 30
+points each, where the other pads have 30 to 40. The feed points number 280 for each rail. The point farthest
+from a VDD bump is the north-west corner (87 um), and from a VSS bump the south-west corner (79 um). The feed
+points under each pad are written into the sign-off configuration from the routed layout by a committed
+script, and sign-off stops when they no longer fit the die. The IR figures hold for these bump sites only. A
+top whose bump grid is offset from the block's corner moves the feed points, and the block must then be
+measured again with the top's sites.
 
 The grid carries nothing else on M8 and M9:
 
@@ -197,11 +199,11 @@ The grid carries nothing else on M8 and M9:
      - straps
    * - M9
      - vertical
-     - 1.6 um wide, 5.4 um pitch per net, VSS 2.6 um west of VDD, from y 2.151 to 213.849 um
+     - 1.6 um wide, 5.4 um pitch per net, VSS 2.6 um west of VDD, from y 2.151 to 216.009 um
    * - M8
      - horizontal
-     - 1.6 um wide, 5.4 um pitch per net, VDD from x 4.96 to 173.96 um and VSS from x 2.36 to
-       176.76 um
+     - 1.6 um wide, 5.4 um pitch per net, VDD from x 4.96 to 179.36 um and VSS from x 2.36 to
+       179.23 um
    * - M7
      - vertical
      - 0.544 um wide, 21.6 um pitch, and two more a net over each map bank, 4.32 um apart
@@ -212,8 +214,8 @@ The grid carries nothing else on M8 and M9:
      - horizontal
      - cell rails
 
-The supply pins are the M9 straps themselves, 32 for VDD and 33 for VSS. VDD straps are centred from x 5.76
-to 173.16 um and VSS straps from x 3.16 to 175.96 um.
+The supply pins are the M9 straps themselves, 33 for each net. VDD straps are centred from x 5.76 to
+178.56 um and VSS straps from x 3.16 to 175.96 um.
 
 IR drop share
 ~~~~~~~~~~~~~
@@ -226,7 +228,7 @@ M9. Sign-off holds the block to the whole 3% (2.4% at the virus's own power, the
 section Power and IR), so that limit alone leaves the top nothing. We therefore give the top what the block
 does not use.
 
-Sign-off of route-16's power and IR gives these static drops:
+Sign-off of route-17's power and IR, with the feed points written for its die, gives these static drops:
 
 .. list-table::
    :header-rows: 1
@@ -236,24 +238,23 @@ Sign-off of route-16's power and IR gives these static drops:
      - at 1.25 times
      - worst point (x, y in um)
    * - VDD
-     - 3.96 mV, 0.63%
-     - 4.96 mV, 0.79%
-     - 87.75, 115.83, near the die centre, a repair buffer on a write-data bit of map bank 3 and tail stores
-       0 and 2, 14 um south of tail store 0
+     - 5.06 mV, 0.80%
+     - 6.33 mV, 1.00%
+     - 174.85, 156.33, in the strip between tail store 3 and the east edge, 1.1 um from the macro, at an end
+       tap and an inverter on the way to ``out_tdata[257]``
    * - VSS
-     - 3.94 mV, 0.63%
-     - 4.92 mV, 0.78%
-     - 173.64, 151.20, an ``AO32`` gate in the strip between tail store 3 and the east edge, 1.4 um from the
-       macro
+     - 3.69 mV, 0.59%
+     - 4.61 mV, 0.73%
+     - 119.83, 130.14, the clock buffer of tail store 1 (``BUFx12f``), 1.9 um below the macro
 
-On route-16 the block's share is therefore 0.79% per rail at 1.25 times the virus power, the worse of VDD and
-VSS. The top may spend the rest of the 3%, that is 2.21%, on its own drop to the block's M9.
+On route-17 the block's share is therefore 1.00% per rail at 1.25 times the virus power, the worse of VDD and
+VSS. The top may spend the rest of the 3%, that is 2.00%, on its own drop to the block's M9.
 
 The power behind these drops counts the specified 1.5 mW per map bank and 3.0 mW per tail store, 24 mW in
 all, in place of the figures in the macros' own views. Route-8 drew 33.4 mW at SS under the virus, 24.15 mW of
 it in the macros.
 
-Route-16 draws 35.79 mW at SS under the virus, 24.15 mW of it in the macros and 2.60 mW in the clock network.
+Route-17 draws 36.16 mW at SS under the virus, 24.16 mW of it in the macros and 2.51 mW in the clock network.
 
 Clocks and port timing
 ----------------------
@@ -320,11 +321,11 @@ The 530 and 590 ps budgets count from the block's mean clock arrival at its regi
 the ``clk`` pin. The mode constraints name a register clock pin near that mean as the reference of every
 port delay. A top register that talks to the block must therefore see its clock edge about when the block's
 registers do, so the top delivers ``clk`` to the block's pin earlier by the block's insertion delay (about
-273 to 326 ps at SS on route-16, early to late, from the table below). The timing models time every port from
+268 to 321 ps at SS on route-17, early to late, from the table below). The timing models time every port from
 the edge at the ``clk`` pin with the block's tree inside their arcs, so a top that times with them needs no
 correction by hand.
 
-The block's insertion delay, from the ``clk`` pin with the assumed driver to the sinks, on route-16's
+The block's insertion delay, from the ``clk`` pin with the assumed driver to the sinks, on route-17's
 extracted layout (the project's skew check, early with the 0.95 derate and late with 1.05):
 
 .. list-table::
@@ -337,22 +338,23 @@ extracted layout (the project's skew check, early with the 0.95 derate and late 
      - SRAM clock pins, early and late
      - skew, early and late
    * - SS
-     - 264.6 to 302.7 ps
-     - 310.1 to 350.3 ps
-     - 272.9 to 278.4, 320.2 to 325.6 ps
-     - 268.0 to 277.6, 308.9 to 317.9 ps
-     - 38.1, 41.4 ps
+     - 258.1 to 293.9 ps
+     - 303.8 to 342.7 ps
+     - 267.5 to 274.0, 312.3 to 320.8 ps
+     - 270.7 to 284.3, 312.3 to 328.5 ps
+     - 35.8, 38.8 ps
    * - FF
-     - 153.4 to 177.3 ps
-     - 180.0 to 204.5 ps
-     - 162.7 to 166.4, 189.0 to 193.5 ps
-     - 157.2 to 173.6, 181.6 to 197.4 ps
-     - 23.8, 24.5 ps
+     - 153.4 to 177.0 ps
+     - 178.9 to 204.3 ps
+     - 159.3 to 163.0, 184.5 to 189.2 ps
+     - 161.9 to 175.2, 185.7 to 198.9 ps
+     - 23.6, 25.4 ps
 
-The check counts 18,036 ``clk`` sinks, 12 of them SRAM clock pins, against the 80 ps skew limit. It does
-not measure ``tck``. The clock-tree stage of route-16, before routing and with estimated wires, reported
-``tck`` latencies of 84.0 to 101.3 ps at SS and 45.0 to 54.8 ps at FF, from the earliest early to the latest
-late arrival.
+The check counts 18,039 ``clk`` sinks, 12 of them SRAM clock pins, against the 80 ps skew limit. It does
+not measure ``tck``. The clock-tree stage of route-17, before routing and with estimated wires, reported
+``tck`` latencies of 118.4 to 141.5 ps at SS and 68.9 to 85.8 ps at FF, from the earliest early to the latest
+late arrival. The tree builder gave the 118 ``tck`` sinks four buffer levels where route-16 had three, and
+the latency at SS is about 35 ps more than route-16's 84.0 to 101.3 ps.
 
 Resets
 ------
@@ -391,13 +393,13 @@ Scan
 
 Every ``clk`` register except the two reset synchronizer flops is a scan flop, on 16 chains from
 ``scan_in[i]`` to ``scan_out[i]``. The ``tck`` registers of the TAP are not scanned and are tested through the
-TAP. The floorplan check on route-16's placed layout counted 18,022 flops on chains, 1,117 to 1,127 a chain.
+TAP. The floorplan check on route-17's placed layout counted 18,025 flops on chains, 1,120 to 1,127 a chain.
 The chains are stitched by placement, so their order changes with each layout, and the final netlist is the
 reference for pattern generation.
 
 The ``SDFHx1`` scan flops have only an inverted output, so data inverts at every flop along a chain. The
 polarity from ``scan_in`` to ``scan_out`` follows from the count of flops and inverters in each chain. The scan
-check traced route-16's final netlist as follows:
+check traced route-17's final netlist as follows:
 
 .. list-table::
    :header-rows: 1
@@ -409,8 +411,8 @@ check traced route-16's final netlist as follows:
      - 1,127 each
      - inverted
    * - 15
-     - 1,117
-     - inverted
+     - 1,120
+     - not inverted
 
 To shift, hold ``test_mode`` and ``scan_en`` high and ``rst_n`` high, and clock ``clk`` at 100 MHz. ``scan_en``
 also holds every clock gate open through its test enable. One load of 1,127 bits takes 11.27 us. For capture
@@ -423,7 +425,9 @@ the netlist, and a chain passes when the simulated delay and polarity equal the 
 within the limit. Every scan flop must be on a chain. Sign-off does not run this check, and ``make signoff``
 runs it ahead of the sign-off command.
 
-On route-16 the scan check passed through all 16 chains (``SCAN SHIFT PASS: 16 chains``).
+On route-17 the scan check passed through all 16 chains (``SCAN SHIFT PASS: 16 chains``), and the four-state
+reset check on the same netlist (``make reset-xcheck``) left no control output unknown after either reset
+(``RESET XCHECK PASS``).
 
 Memory BIST
 -----------
@@ -505,14 +509,14 @@ through the TAP. Timing of the march is left to sign-off's timing in the ``mbist
 behavioural models. Sign-off's own gate-level simulation also runs the testbench's BIST test on the final
 netlist.
 
-On route-16 both final-netlist runs passed: with good memories the sequence read done and pass, and with
+On route-17 both final-netlist runs passed: with good memories the sequence read done and pass, and with
 map bank 6, address 181, bit 19 stuck at 0 it read status ``0x56AC080C`` (done, fail, memory 6, address 181,
 element 2), as the sequence generated for that fault expects.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from route-16's final database, its extraction and its GDS, into
+``make views`` builds every view from route-17's final database, its extraction and its GDS, into
 ``build/views``, and then reads them back as a top would.
 
 .. list-table::
@@ -533,7 +537,7 @@ Hand-off views
        chains and the 12 SRAM instances.
    * - abstract
      - ``merge_join.lef``
-     - The final database. Outline 180.41 x 216.00 um, the signal pins of the table above, ``VDD`` and ``VSS``
+     - The final database. Outline 181.93 x 218.16 um, the signal pins of the table above, ``VDD`` and ``VSS``
        on M9, and obstructions on M1 to M8 and the implant layers over the whole block.
    * - timing models
      - ``merge_join_SS.lib``, ``merge_join_FF.lib``
@@ -556,9 +560,12 @@ corner. A top that times the ``shift`` or ``mbist`` mode through the block uses 
 that mode's constraints, since the models cover the functional mode alone. The kit's SRAM views are typical
 only, so the macro timing in every view, and the macro power behind the IR figures, are estimates.
 
-On route-16 the views read-back passed: 30 ports (1,346 bits) agree in the netlist, the abstract, the GDS
-and both models, and in 96 comparisons the models' port timing is within 1.3 ps of the block's own at SS and
-FF (margin 5 ps).
+On route-17 the views read-back passed: 30 ports (1,346 bits) agree in the netlist, the abstract, the GDS
+and both models, and in 96 comparisons the models' port timing is within 0.8 ps of the block's own at SS and
+FF (margin 5 ps). The fast model gives ``out_tvalid`` 266.6 to 310.6 ps after the ``clk`` edge at the pin,
+and the slow model 484.0 to 583.8 ps. On copies of route-17's views the read-back failed with the pin
+``exc_tlast`` taken out of the abstract (the missing port), and with the slow model copied in as the fast one
+(48 failures, among them ``out_tvalid`` at 484.0 to 583.8 ps against the block's 266.7 to 310.3 ps at FF).
 
 What was not checked
 --------------------
@@ -567,6 +574,9 @@ What was not checked
   library's and traces metal and vias to every pin, supplies included, for opens, shorts, ports and well taps.
   No device is extracted and nothing is compared at transistor level. The SRAMs are black boxes, traced to
   their pins alone.
+
+.. DRC-PENDING
+
 - DRC runs the flow's KLayout deck on a sample of windows (84 of 418 on route-16), and markers of rules that
   stock blocks also break are counted, not judged (70,393 on route-16). ASAP7 has no antenna rules, so no
   antenna check applies.
@@ -584,14 +594,15 @@ What was not checked
   functional mode covers it.
 - The netlist simulations of scan and BIST run without timing. No simulation with back-annotated delays was
   made.
-- The die of route-16 is 180.4 x 216.0 um (38,969 um2). The sixth latency attempt added about 2,000 cells
-  to the merge stage and the right queue; the specification's die-area goal is now 39,000 um2, the 53% outline
-  of this netlist, which it meets. Under the former goal of 38,300 um2 it was the one failed item of release
-  1.1's release run.
+- The die of route-17 is 181.9 x 218.2 um (39,689 um2), over the specification's die-area goal of 39,000 um2,
+  the 53% outline of route-16's netlist. The seventh latency attempt grew the synthesized netlist from 60,475
+  to 63,347 cells with the macros, most of it in the output packer and the left head window. Nothing was padded
+  or cut to meet the goal, which stays listed as open in ``signoff/pending``. For that reason no whole sign-off
+  has been run on route-17.
 - The 12-cycle pair latency holds in the sign-off's runs, in the slow mixes and in the sweep of keys without left
-  tuples, but not in every random mix of small keys. Over seeds 1 to 60 of the latency run
-  (``make latency-seeds``), pairs leave 13 cycles after their output slot at 12 of 60 seeds, and at one seed
-  the mix of 1 x 1, 1 x n and n x 1 keys runs at 3.898 pairs a cycle, below the specification's 3.9. Both stay
-  listed as open in ``signoff/pending``. A host that sends such mixes must allow one more cycle of pair
-  latency.
+  tuples, but not in every random mix of small keys. Over seeds 1 to 200 of the latency run
+  (``make latency-seeds``), pairs leave 13 cycles after their output slot at 5 seeds, all in the mix of 1 x 1,
+  1 x n and n x 1 keys, and in the directed join of 1 x 1, 1 x 1 and 3 x 3 keys 3 pairs leave 13 cycles after
+  their slot. Both stay listed as open in ``signoff/pending``. A host that sends such mixes must allow one more
+  cycle of pair latency.
 - Nothing has been made in silicon.

@@ -137,6 +137,14 @@ and hold at FF. In brackets, the drop at 1.25 times the virus power, which is 1.
      - 76.9 ps
      - 6.6 ps
      - 35.04 mW (24.14, 2.48, 8.41)
+   * - route-17: the seventh latency attempt on a larger die, feed points written for it
+     - 5.06 mV, 0.80% (1.00%)
+     - 3.69 mV, 0.59% (0.73%)
+     - VDD: strip between tail store 3 and the east edge, 1.1 um from the macro. VSS: clock buffer of tail
+       store 1, below the macro
+     - 38.5 ps
+     - 7.2 ps
+     - 36.16 mW (24.16, 2.51, 9.50)
 
 Status. Route-14 carries all three fixes: the M7 straps over the map banks, the SRAM clock buffers outside
 the macro halos, and the empty row pieces at the channel mouths. Route-11 had failed on slew, which the ECO
@@ -163,6 +171,19 @@ emptied rows at the mouth of the channel of tail stores 0 and 1, 26.5 um from th
 at the clock root on the south edge, 68 um from the nearest VSS bump, outside the bump array. Both are far
 inside the limit.
 
+Route-17 carries the same three fixes on the RTL of the seventh latency attempt, on a die 1.5 um wider and
+2.2 um taller than route-16's. Its row comes from sign-off's power and IR checks alone, with the slack of its
+slack and electrical run. Route-16's feed points leave out the 20 points on the new VDD strap under the pads at
+x 175 um, and with them the same checks read VDD 5.10 mV (0.81%) and VSS unchanged. With the points written
+for the new die (``make power-sources``) each of those pads has 30::
+
+    drop/VDD  0.80365 % (at most 2.4), 5.06 mV at _073655_ (174.987, 156.33)
+    drop/VSS  0.58571 % (at most 2.4), 3.69 mV at clkbuf_0_g_tail_1__u_tail_store_u_ram_clock (119.826, 130.14)
+
+The VDD peak is an inverter on the way to ``out_tdata[257]`` beside the end tap of its row, in the strip
+between tail store 3 and the east edge, 18.7 um from the nearest VDD bump. The VSS peak is the clock buffer of
+tail store 1 (16.8 uW), 1.9 um below the macro and 44.1 um from the nearest VSS bump.
+
 Routing and timing of the trials
 --------------------------------
 
@@ -187,3 +208,6 @@ What was run and what was not
   ``--only power,ir,slack,routing`` (trials AB and AB2), and ``make skew``.
 - Not run on the trials: DRC, LVS, equivalence, gate-level simulation, the clocks, electrical and constraint
   checks, and the rest of a whole sign-off. These need the whole run on the layout that takes the change.
+- Route-17: ``signoff run signoff/merge_join.toml --only power,ir`` on its final database, once with
+  route-16's feed points and once with those of its own die, and ``--only slack,electrical``. Its whole
+  sign-off has not been run.
