@@ -38,6 +38,13 @@ the bench's joins for the attempt, the check caught 28 of 30 (one proved equival
 20 in control logic, and its survivors were 1 and 28 alone, so 26 is killed by the committed bench. Lines and
 branches were covered as above (99.86% and 99.59%).
 
+The whole sign-off of route-17 (a clean clone of commit 0551693, which adds the ring-leak assertion to the
+merge stage) gave the same: 28 of 30 caught, with one proved equivalent and one set aside, 20 of 20 in control
+logic, survivors 1 and 28 alone. Lines were 99.86% covered (1,452 of 1,454) and branches 99.59% (483 of 485),
+the assertion's own line and branch reached and ``merge_core.sv`` 719 and 720 still not. Sign-off's mutants
+read the RTL without assertions. The induction proofs, which now take the assertion out of both copies, passed
+in that run (survivor 1 in 625 s, survivor 28 in 156 s), and their negative cases failed with counterexamples.
+
 Route-16's RTL
 --------------
 

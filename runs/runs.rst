@@ -208,8 +208,8 @@ Cells count every instance but the macros and fill, taps and port buffers includ
      - 80,185
      - ``route_16.rst``
    * - route-17
-     - seventh latency attempt
-     - GDS, slack and electrical checks of sign-off
+     - commit 856bfd7, seventh latency attempt (commit 0551693 in the whole sign-off)
+     - GDS, whole sign-off and release run
      - +38.5 (sign-off), +21.8 (flow)
      - 0
      - +7.2 (sign-off), +9.6 (flow)
