@@ -6,13 +6,14 @@ in ASAP7, with its 12 SRAM macros inside. Signal pins stand on the west, east an
 supplies are pins on M9 over the whole block, where the bumps land. The accelerator places 16 copies, and every
 copy takes the same views.
 
-Every figure below names the run it comes from. Route-17 is the layout that is handed off. It was built to
-GDS with the RTL of commit 856bfd7 (the seventh latency attempt, which adds a third record to a pair beat and
-the lookahead's key end in the left head window) and with route-16's flow, floorplan rules and constraints.
-Its timing, electrical, power and IR figures come from sign-off's checks of those items on its final database,
-and the rest from the project's own checks on its final netlist and views. A whole sign-off has not been run
-on route-17 (section What was not checked). A figure of an older run is given only for comparison, with its
-run, and the runs table lists every run.
+Every figure below names the run it comes from. Route-17 is the layout that is handed off in release 1.2.
+It was built with the RTL of commit 856bfd7 (the seventh latency attempt, which adds a third record to a pair
+beat and the lookahead's key end in the left head window) and route-16's flow, floorplan rules and
+constraints, and signed off whole from a clean clone of commit 0551693, which adds only a simulation
+assertion to the RTL and rebuilds the same netlist and layout. That run and the release run both ended in
+SIGNOFF PASS. Its timing, electrical, power and IR figures come from sign-off's checks on the final database,
+and the rest from the project's own checks on its final netlist and views. A figure of an older run is given
+only for comparison, with its run, and the runs table lists every run.
 
 Outline and pins
 ----------------
@@ -575,10 +576,8 @@ What was not checked
   No device is extracted and nothing is compared at transistor level. The SRAMs are black boxes, traced to
   their pins alone.
 
-.. DRC-PENDING
-
-- DRC runs the flow's KLayout deck on a sample of windows (84 of 418 on route-16), and markers of rules that
-  stock blocks also break are counted, not judged (70,393 on route-16). ASAP7 has no antenna rules, so no
+- DRC runs the flow's KLayout deck on a sample of windows (84 of 418 on route-17), and markers of rules that
+  stock blocks also break are counted, not judged (73,662 on route-17). ASAP7 has no antenna rules, so no
   antenna check applies.
 - SRAM timing rests on typical-only views derated by 10% at SS and FF, so the macro paths and the hold at the
   SRAM inputs are estimates.
@@ -594,11 +593,6 @@ What was not checked
   functional mode covers it.
 - The netlist simulations of scan and BIST run without timing. No simulation with back-annotated delays was
   made.
-- The die of route-17 is 181.9 x 218.2 um (39,689 um2), over the specification's die-area goal of 39,000 um2,
-  the 53% outline of route-16's netlist. The seventh latency attempt grew the synthesized netlist from 60,475
-  to 63,347 cells with the macros, most of it in the output packer and the left head window. Nothing was padded
-  or cut to meet the goal, which stays listed as open in ``signoff/pending``. For that reason no whole sign-off
-  has been run on route-17.
 - The 12-cycle pair latency holds in the sign-off's runs, in the slow mixes and in the sweep of keys without left
   tuples, but not in every random mix of small keys. Over seeds 1 to 200 of the latency run
   (``make latency-seeds``), pairs leave 13 cycles after their output slot at 5 seeds, all in the mix of 1 x 1,
