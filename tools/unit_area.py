@@ -15,7 +15,11 @@ def read_report(path):
         header = re.match(r"=== (.+) ===$", line)
         if header:
             name = header.group(1)
-            modules[name] = {"cells": None, "area": None}
+            modules[name] = {"cells": None, "area": None, "flops": 0}
+            continue
+        cell = re.match(r"\s+(\d+)\s+[\d.]+\s+(\S+)$", line)
+        if cell and name and re.match(r"(S?DFF|SDF|DHL|DLL)", cell.group(2)):
+            modules[name]["flops"] += int(cell.group(1))
             continue
         cells = re.match(r"\s+(\d+)\s+([\d.]+) cells$", line)
         if cells and name:
@@ -57,11 +61,13 @@ def read_instances(path, modules):
 def total(module, modules, children):
     cells = modules[module]["cells"]
     area = modules[module]["area"]
+    flops = modules[module]["flops"]
     for _, child in children.get(module, []):
-        child_cells, child_area = total(child, modules, children)
+        child_cells, child_area, child_flops = total(child, modules, children)
         cells += child_cells
         area += child_area
-    return cells, area
+        flops += child_flops
+    return cells, area, flops
 
 
 def main():
@@ -82,20 +88,22 @@ def main():
         if module not in modules:
             sys.exit(f"module {module} of the netlist has no section in the report")
 
-    print(f"{'instance':32s} {'module':28s} {'cells':>8s} {'area um2':>10s}")
+    print(f"{'instance':32s} {'module':28s} {'cells':>8s} {'area um2':>10s} {'flops':>7s}")
     rows = sorted(children[args.top], key=lambda item: -total(item[1], modules, children)[1])
     for instance, module in rows:
-        cells, area = total(module, modules, children)
-        print(f"{instance:32s} {module:28s} {cells:8d} {area:10.1f}")
+        cells, area, flops = total(module, modules, children)
+        print(f"{instance:32s} {module:28s} {cells:8d} {area:10.1f} {flops:7d}")
     own = modules[args.top]
-    print(f"{'(top level logic)':32s} {args.top:28s} {own['cells']:8d} {own['area']:10.1f}")
-    cells, area = total(args.top, modules, children)
-    print(f"{'total':32s} {'':28s} {cells:8d} {area:10.1f}")
+    print(f"{'(top level logic)':32s} {args.top:28s} {own['cells']:8d} {own['area']:10.1f} {own['flops']:7d}")
+    cells, area, flops = total(args.top, modules, children)
+    print(f"{'total':32s} {'':28s} {cells:8d} {area:10.1f} {flops:7d}")
 
     # The sum over the instances must give the report's own total of the design.
     if HIERARCHY not in modules:
         sys.exit(f"{args.report}: no design hierarchy section")
     whole = modules[HIERARCHY]
+    if flops == 0:
+        sys.exit(f"{args.report}: no flip-flop in any module")
     if cells != whole["cells"] or abs(area - whole["listed_area"]) > 0.5:
         sys.exit(f"sum over the instances {cells} cells, {area:.1f} um2, against the report's total "
                  f"{whole['cells']} cells, {whole['listed_area']:.1f} um2")
