@@ -56,6 +56,7 @@ include checks/mbist.mk
 include flow/views.mk
 include checks/mutants.mk
 include tools/units.mk
+include checks/occupancy.mk
 
 # SYNTHESIS
 # Synthesis and the equivalence reference both read a copy of the RTL taken when the stamp is made, so that
