@@ -30,9 +30,29 @@ Each tuple gets a 33-bit key, and the merge orders and matches tuples by key alo
   the window, by a prefix compare (below).
 - An invalid entry and a code of 2048 or more are reported and dropped.
 
-The lookup turns each right tuple into a right entry (kind, key, tail slot, error type, code and row ID) before
-it reaches the right head window. The entry and status formats are those of the interface specification,
-section Keys and the map.
+The lookup turns each right tuple into a right entry before it reaches the right head window. The status
+format is that of the interface specification, section Keys and the map. Each queue keeps only what cannot be
+formed from the rest of its entry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - queue entry
+     - fields (bits)
+     - formed where it is read
+   * - left, 80 bits
+     - code (32), row ID (48)
+     - key ``{code, 1}``
+   * - right, 116 bits
+     - kind (2), key (33), out of range (1), code (32), row ID (48)
+     - tail slot ``key[9:1]`` of an unmapped entry, record type of an error entry (``OUT_OF_RANGE`` when the
+       flag is set, else ``INVALID_ENTRY``)
+
+The key of an unmapped entry is the map entry's field with a 0 appended, so its bits 9 to 1 are the tail slot.
+Release 1.2 stored the left key, the tail slot and a 4-bit record type as well (113 and 128 bits). Both forms
+give the same values at every use, and the ports were seen to behave the same in every cycle of the bench
+list, the latency run at seeds 1 to 200, the drain joins and the whole sweep (``make occupancy-compare``
+against ``runs/port_digests.txt``).
 
 Merge, runs and the run buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

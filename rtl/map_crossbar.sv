@@ -102,10 +102,9 @@ module map_crossbar
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       push_entries[i].key = {lane_data[i][31:0], lane_data[i][33:32] == MAP_EXACT};
-      push_entries[i].slot = lane_data[i][SLOT_BITS-1:0];
       push_entries[i].code = tuples_q[i].code;
       push_entries[i].row = tuples_q[i].row;
-      push_entries[i].error_type = out_of_range_q[i] ? EXC_OUT_OF_RANGE : EXC_INVALID_ENTRY;
+      push_entries[i].out_of_range = out_of_range_q[i];
       if (out_of_range_q[i] || lane_data[i][33:32] == MAP_INVALID) begin
         push_entries[i].kind = RIGHT_ERROR;
       end else if (lane_data[i][33:32] == MAP_UNMAPPED) begin

@@ -711,7 +711,7 @@ module merge_core
       if (r0_error && record_room) begin
         early_r = 4'b0001;
         record_make = 1'b1;
-        record_type = right_lanes[0].error_type;
+        record_type = right_lanes[0].out_of_range ? EXC_OUT_OF_RANGE : EXC_INVALID_ENTRY;
       end
       if (r0_unmapped && !prefix_busy && (left_end[0] || (left_valid[0] && l0_above_tail))) begin
         early_r = 4'b0001;
@@ -764,7 +764,7 @@ module merge_core
         if (record_room) begin
           early_r = 4'b0001;
           record_make = 1'b1;
-          record_type = right_lanes[0].error_type;
+          record_type = right_lanes[0].out_of_range ? EXC_OUT_OF_RANGE : EXC_INVALID_ENTRY;
         end
       end else if (r_run_below[0]) begin
         early_r = r_run_below_prefix;
@@ -1031,7 +1031,7 @@ module merge_core
   always_comb begin
     prefix_request = prefix_request_merge || prefix_request_run;
     prefix_left_slot = mode == MODE_RUN ? run_offset[SLOT_BITS-1:0] : l0_offset[SLOT_BITS-1:0];
-    prefix_right_slot = right_lanes[0].slot;
+    prefix_right_slot = right_lanes[0].key[SLOT_BITS:1];
   end
 
 

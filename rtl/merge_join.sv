@@ -54,7 +54,7 @@ module merge_join
   localparam int RIGHT_WIDTH = 325;
   localparam int LEFT_DEPTH = 4;
   localparam int RIGHT_DEPTH = 6;
-  localparam int LEFT_ENTRY_BITS = $bits(left_entry_t);
+  localparam int LEFT_STORED_BITS = CODE_BITS + ROW_BITS;
   localparam int RIGHT_ENTRY_BITS = $bits(right_entry_t);
 
   // RESET
@@ -170,28 +170,38 @@ module merge_join
   );
 
   // LEFT WINDOW
-  tuple_t [LANES-1:0]      left_tuples;
-  left_entry_t [LANES-1:0] left_push_entries;
-  logic [4:0][KEY_BITS-1:0] left_view;
-  logic [4:0]              left_view_valid;
-  logic [4:0]              left_view_end;
-  logic                    left_lookahead_last;
-  left_entry_t [LANES-1:0] left_lanes;
-  logic [3:0]              left_consume;
+  // The queue holds each left tuple's code and row. Its key is the code with a 1 appended, so it is formed at
+  // the view and the lanes and not stored.
+  tuple_t [LANES-1:0]                          left_tuples;
+  logic [LANES-1:0][LEFT_STORED_BITS-1:0]      left_push_entries;
+  logic [4:0][CODE_BITS-1:0]                   left_view_code;
+  logic [4:0][KEY_BITS-1:0]                    left_view;
+  logic [4:0]                                  left_view_valid;
+  logic [4:0]                                  left_view_end;
+  logic                                        left_lookahead_last;
+  logic [LANES-1:0][LEFT_STORED_BITS-1:0]      left_stored_lanes;
+  left_entry_t [LANES-1:0]                     left_lanes;
+  logic [3:0]                                  left_consume;
 
   assign left_tuples = left_head[319:0];
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      left_push_entries[i].key = {left_tuples[i].code, 1'b1};
-      left_push_entries[i].code = left_tuples[i].code;
-      left_push_entries[i].row = left_tuples[i].row;
+      left_push_entries[i] = {left_tuples[i].code, left_tuples[i].row};
+    end
+    for (int i = 0; i < 5; i++) begin
+      left_view[i] = {left_view_code[i], 1'b1};
+    end
+    for (int i = 0; i < LANES; i++) begin
+      left_lanes[i].key = {left_stored_lanes[i][LEFT_STORED_BITS-1 -: CODE_BITS], 1'b1};
+      left_lanes[i].code = left_stored_lanes[i][LEFT_STORED_BITS-1 -: CODE_BITS];
+      left_lanes[i].row = left_stored_lanes[i][ROW_BITS-1:0];
     end
   end
 
   head_window #(
-    .WIDTH          (LEFT_ENTRY_BITS),
-    .FAST_BITS      (KEY_BITS),
+    .WIDTH          (LEFT_STORED_BITS),
+    .FAST_BITS      (CODE_BITS),
     .DEPTH          (LEFT_DEPTH),
     .LOOKAHEAD_LAST (1'b1)
   ) u_left_window (
@@ -205,11 +215,11 @@ module merge_join
     .push_last           (left_head[325]),
     .count               (left_count),
     .consume             (left_consume),
-    .view_fast           (left_view),
+    .view_fast           (left_view_code),
     .view_valid          (left_view_valid),
     .view_end            (left_view_end),
     .view_lookahead_last (left_lookahead_last),
-    .lane_entries        (left_lanes),
+    .lane_entries        (left_stored_lanes),
     .probe_fast          (),
     .probe_valid         (),
     .probe_next_fast     (),

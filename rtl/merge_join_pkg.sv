@@ -22,9 +22,8 @@ package merge_join_pkg;
 
   typedef struct packed {
     right_kind_t kind;
-    logic [KEY_BITS-1:0] key;
-    logic [SLOT_BITS-1:0] slot;
-    logic [3:0] error_type;
+    logic [KEY_BITS-1:0] key;    // an unmapped entry's tail slot in bits SLOT_BITS:1
+    logic out_of_range;          // an error entry's code is 2048 or more, else its map entry is invalid
     logic [CODE_BITS-1:0] code;  // the right code itself
     logic [ROW_BITS-1:0] row;
   } right_entry_t;
