@@ -78,3 +78,7 @@ reason = "trst_n is the TAP's asynchronous reset of IEEE 1149.1; in Test-Logic-R
 [[fault]]
 patch = "tests/faults/third_record_leak.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/tail_slot_offset.patch"
+fails = "bench"
