@@ -197,6 +197,19 @@ $(LATENCY_SEEDS_DIR)/report.txt: $(LATENCY_SEEDS_DIR)/inputs.sha
 
 latency-seeds: $(LATENCY_SEEDS_DIR)/report.txt
 
+# CELL ORIGIN
+# Every cell of the final netlist sorted by the step that made it, against the synthesized netlist
+CELL_ORIGIN := $(LAYOUT_DIR)/reports/cell_origin.txt
+
+$(CELL_ORIGIN): $(SYNTH_NETLIST) $(FINAL_VIEWS) $(PLACED_NETLIST) checks/cell_origin.py
+	$(PYTHON) checks/cell_origin.py $(SYNTH_NETLIST) $(LAYOUT_DIR)/final.v --def $(LAYOUT_DIR)/final.def \
+		--floorplan-log $(LAYOUT_DIR)/logs/1_floorplan.log --placed $(PLACED_NETLIST) > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+.PHONY: cell-origin
+cell-origin: $(CELL_ORIGIN)
+
 # SIGN-OFF
 # CI takes the flow through global placement; layout.mk builds the placed design and names the project's
 # own checks in SIGNOFF_CHECKS.
