@@ -22,6 +22,7 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_hold $hold_margin
 set_dont_use $hold_cells
+restore_port_buffers $port_buffer_cell
 detailed_placement
 global_connect
 

@@ -121,6 +121,26 @@ proc on_track {layer axis coord} {
   return [expr {[nearest_track $layer $axis $coord] == $coord}]
 }
 
+# PORT BUFFERS
+# Timing repair after placement may take an input port's buffer away and hang a register on the port itself
+# (route-18's first tree stage did that with the reset pin of the TAP's tdo register on trst_n). Each input
+# port whose net reaches a cell other than a buffer gets a buffer again in front of those pins.
+proc restore_port_buffers {cell} {
+  set restored {}
+  foreach port [all_inputs] {
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {
+      if {[get_property $pin direction] ne "input"} continue
+      if {![regexp {^(BUF|HB)} [get_property [get_cells -of_objects $pin] ref_name]]} { lappend loads $pin }
+    }
+    if {![llength $loads]} continue
+    insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name port_buffer -net_name port_buffer
+    lappend restored [get_full_name $port]
+  }
+  puts "port buffers restored: [llength $restored] [join $restored { }]"
+  return [llength $restored]
+}
+
 # STAGE FIGURES
 # One line a figure in reports/STAGE.rpt and the log: setup at SS, hold at FF, cells, utilization. Taps and
 # end caps are counted apart from the cells; utilization counts them with the cells and macros, not fill.

@@ -6,6 +6,7 @@ hold_ports $held
 
 # SETUP
 repair_timing -setup -setup_margin $eco_setup_margin
+restore_port_buffers $port_buffer_cell
 
 # HOLD
 # Every end that misses the margin at a corner gets a hold cell of its own in front of its pin, for up to three

@@ -73,6 +73,8 @@ set exception_strip 6.0
 set tap_distance 25
 
 # PINS
+# Buffer put back in front of an input port's pins where repair left the port bare
+set port_buffer_cell BUFx2_ASAP7_75t_R
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5}
 set pin_corner_keepout 4.0
@@ -109,8 +111,8 @@ set place_density 0.60
 
 # SCAN
 set scan_chains 16
-# 18,022 scan flops with the record queue, 24 run entries and a 44-entry ring need 1,127 a chain.
-set scan_chain_limit 1140
+# 17,203 scan flops of route-18's netlist need up to 1,076 a chain.
+set scan_chain_limit 1090
 set scan_clock clk
 # First stage of the clk-side synchronizers; a chain must never end on one.
 set sync_first_stage_pattern {*stage_first*}
