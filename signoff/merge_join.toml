@@ -74,6 +74,12 @@ scheme = "other"
 from = ["trst_n"]
 reason = "trst_n is the TAP's asynchronous reset of IEEE 1149.1; in Test-Logic-Reset every tck register's next value equals its reset value and tms is high while trst_n rises, so its release changes no state"
 
+# GOALS
+# Area recovery of release 1.3: the 53% outline 3% below route-17's 39,689 um2, beside the specification's 39,700
+[[goal]]
+figure = "die_area_um2"
+max = 38500
+
 # FAULTS
 [[fault]]
 patch = "tests/faults/third_record_leak.patch"
