@@ -405,6 +405,7 @@ ADDED_RULES = [
     (r"^(rebuffer|split|load_slew)\d+$", REPAIR_BUFFERS, r"^(BUF|HB|INV|CKINV)"),
     (r"^remap\d+$", "logic rebuilt for timing (remap)", r"."),
     (r"^(input|output)\d+$", "port buffers", r"^(BUF|HB)"),
+    (r"^port_buffer\d+$", "port buffers restored after repair", r"^BUF"),
     (r"^scan_en_buffer\d+(_\d+)?$", "scan enable tree buffers", r"^BUF"),
 ]
 
@@ -431,6 +432,7 @@ ROWS = [
     ("added", REPAIR_BUFFERS),
     ("added", "logic rebuilt for timing (remap)"),
     ("added", "port buffers"),
+    ("added", "port buffers restored after repair"),
     ("added", "scan enable tree buffers"),
     ("added", "scan output inverters (scan swap)"),
     ("added", "tie cells added by repair"),
@@ -441,10 +443,16 @@ SUB_ROWS = {label: [f"to {sink}" for sink in SINK_CLASSES[:3]] for label in SPLI
 SUB_ROWS[REPAIR_BUFFERS] = ["buffers", "inverters"]
 
 
+# Cells of one function under another name: repair may size an inverter up to the kit's large clock inverter.
+SAME_FUNCTION = {"CKINVDC": "INV"}
+
+
 def resize_kind(before, after):
     old = STANDARD_CELL.match(before)
     new = STANDARD_CELL.match(after)
-    if not old or not new or old.group("base") != new.group("base"):
+    if not old or not new:
+        return None
+    if SAME_FUNCTION.get(old.group("base"), old.group("base")) != SAME_FUNCTION.get(new.group("base"), new.group("base")):
         return None
     drive = old.group("drive") != new.group("drive")
     voltage = old.group("vt") != new.group("vt")
