@@ -18,7 +18,9 @@ lane 3, next-run starts past the window, and the fifth attempt's rules), which w
 requirements, the specification and the RTL once a first version of both was written. That review worked
 each suspected fault in simulation on a scratch copy of the bench. Rows X6 and X7 come from the review of the
 seventh latency attempt (a third record in a beat, the lane-5 key end and the lane-3 start that yields to a
-carry), held in the same way on the RTL and the specification of the change.
+carry), held in the same way on the RTL and the specification of the change. Rows Y1 to Y3 come from the
+review of the queue entry formats of release 1.3, held on the specification and the RTL of the change, which
+found no functional fault.
 
 .. list-table::
    :header-rows: 1
@@ -426,6 +428,33 @@ carry), held in the same way on the RTL and the specification of the change.
        error line (``make latency-seeds`` at seeds 1 to 4 on the fault: LATENCY SEEDS ERROR on all four seeds
        and the drain joins), and the sweep fails on the simulator's exit status, which an assertion error sets.
      - ``[[fault]]`` third_record_leak (sign-off's faults check); every bench run
+   * - _`Y1`
+     - The scan flop estimate in the specification (section Scan) still listed 128-bit right and 113-bit left
+       queue entries and three left beats, and the netlist's scan figures there were route-17's.
+     - minor
+     - The rows now give 116-bit and 80-bit entries and four left beats, and the netlist's figures are
+       route-18's (17,203 scan flops, chains of up to 1,076 against a limit of 1,090).
+     - the flop column of ``make synth-units``
+   * - _`Y2`
+     - "An unmapped entry gives no key" stood beside "the key of an unmapped entry is the map entry's field with
+       a 0 appended", which reads as if bits 31 to 9 of an unmapped map field formed a key.
+     - minor
+     - Reworded (specification, section Keys and the map). The key field carries the map entry's field with the
+       exact bit appended, and for an unmapped entry key bits 9 to 1 are its tail slot. Nothing compares that
+       field as a key, because the bounds, run compares and probes are gated to mapped lanes and the even key
+       never equals a left key ``2c+1``, so bits 31 to 9 have no effect.
+     - ``+test=cases`` (case ``unmapped``, entry 41 with bits above 8 set), and the review's runs on a scratch
+       copy of the bench, not committed, with random bits 31 to 9 in every unmapped field and junk in masked
+       lanes (28 runs, port digests equal on release 1.2's RTL and the new RTL)
+   * - _`Y3`
+     - "Each queue keeps only what cannot be formed from the rest of its entry" is wrong for the right entry's
+       out-of-range flag, which could be formed from the code.
+     - minor
+     - Reworded (specification, section Keys and the map). The flag is set exactly when the code is 2048 or
+       more, and it is kept (24 flip-flops) so that the merge stage's record type needs no 21-bit compare.
+     - ``+test=cases`` and both random runs, which fail on a wrong record type (each of the review's scratch
+       faults failed 4 to 6 of the 12 runs); for the tail slot, ``[[fault]]`` tail_slot_offset (sign-off's
+       faults check)
 
 The review of the fourth attempt also raised five minor points, all corrected in the text: a carry is made in
 MERGE only and never in a cycle that could start a run; the COLLECT next-run start still takes a key of two

@@ -26,13 +26,13 @@ Each tuple gets a 33-bit key, and the merge orders and matches tuples by key alo
 - A left tuple with code ``c`` has key ``2c+1``.
 - A right code below 2048 reads map bank ``code[2:0]``, row ``code[10:3]``. An exact entry gives the key of
   its left code, and an absent entry gives the even key just below it, which matches nothing.
-- An unmapped entry gives no key. Its value is placed against the left codes by the tail window and, inside
-  the window, by a prefix compare (below).
+- An unmapped entry is never ordered or matched by its key. Its value is placed against the left codes by the
+  tail window and, inside the window, by a prefix compare (below).
 - An invalid entry and a code of 2048 or more are reported and dropped.
 
 The lookup turns each right tuple into a right entry before it reaches the right head window. The status
-format is that of the interface specification, section Keys and the map. Each queue keeps only what cannot be
-formed from the rest of its entry:
+format is that of the interface specification, section Keys and the map. The queues leave out the fields that
+can be formed from the rest of an entry, except the right entry's out-of-range flag:
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +48,15 @@ formed from the rest of its entry:
      - tail slot ``key[9:1]`` of an unmapped entry, record type of an error entry (``OUT_OF_RANGE`` when the
        flag is set, else ``INVALID_ENTRY``)
 
-The key of an unmapped entry is the map entry's field with a 0 appended, so its bits 9 to 1 are the tail slot.
+The key field of a right entry carries the map entry's 32-bit field with the exact bit appended. For an
+unmapped entry, key bits 9 to 1 are its tail slot, and nothing compares the field as a key. The bounds, run
+compares and probes are gated to mapped lanes, and the key is even, so it never equals a left key ``2c+1``.
+Bits 31 to 9 of an unmapped map field therefore have no effect.
+
+The out-of-range flag could be formed from the code, since on every valid lane it is set exactly when the code
+is 2048 or more. It is kept (24 flip-flops over the six beats) so that the merge stage picks the record type
+without a 21-bit compare.
+
 Release 1.2 stored the left key, the tail slot and a 4-bit record type as well (113 and 128 bits). Both forms
 give the same values at every use, and the ports were seen to behave the same in every cycle of the bench
 list, the latency run at seeds 1 to 200, the drain joins and the whole sweep (``make occupancy-compare``
@@ -94,8 +102,8 @@ need 48 entries for one more tuple. The latency run measures each alignment (``R
 each lane, with the view two tuples behind, alone and behind a 1 x ``RUN_DEPTH`` key): it passed at 24 and 25
 and missed at 26 and 28 (14 and 16 cycles after the slot). With the record queue the netlist is above the
 requirements' estimate of 47,000 cells at any depth, so the count does not argue for the top of the range.
-The planned size is corrected accordingly: the block is about 58,000 cells at synthesis and 71,000 after
-layout (the closing route's record gives the figures).
+The planned size is corrected accordingly. The block is about 63,000 cells at synthesis and 77,000 after
+layout (route-18 has 62,646 and 76,844, not counting its 6,785 taps).
 
 Four rules keep wide and mixed keys at four pairs a cycle. The run record "Wide-key latency attempts"
 gives each one's figures alone and together.
@@ -1453,19 +1461,20 @@ Core size
 
    * - item
      - value
-   * - standard cells with scan, as the floorplan counts them (route-15)
-     - 10,875 um2
+   * - standard cells with scan, as the floorplan counts them (route-18)
+     - 11,161 um2
    * - macros (8 x 375.1 + 4 x 1,404.5)
      - 8,618 um2
    * - core, 1.2 tall to 1 wide, at 53% utilization
-     - 174.7 um wide, 209.5 um tall (36,600 um2, 53.3%)
+     - 176.0 um wide, 211.7 um tall (37,254 um2, 53.1%)
    * - die, with a margin of 2.16 um
-     - 179.0 x 213.8 um (38,280 um2)
+     - 180.3 x 216.0 um (38,947 um2)
 
-The die-area goal is 39,000 um2, the 53% outline of route-16's netlist (38,969 um2), which the sixth latency
-attempt grew by about 2,000 cells. It was 38,300 um2, the outline of the netlist above, and before that
-35,200 um2, the outline of route-14's netlist, before the record queue's 3,654 flip-flops with their clock
-gates and read multiplexer were added.
+The specification's die-area goal is 39,700 um2, the 53% outline of route-17's netlist (39,689 um2), and
+route-18 meets it. Sign-off also holds an area-recovery goal of 38,500 um2, which route-18's 38,947 um2
+misses. Meeting it would need at most 10,886 um2 of cells at the floorplan, and the run record "Area recovery"
+gives the attempts and what limits each. The specification's goal has followed the netlist since route-14's
+35,200 um2, as the record queue and the later latency attempts added cells.
 
 Macro rows
 ~~~~~~~~~~
@@ -1585,7 +1594,7 @@ Scan
 
 - All ``clk`` registers except the two reset synchronizer flops is a scan flop (``SDFHx1`` and its sizes).
   The TAP's ``tck`` registers are not scanned.
-- There are 16 chains of at most 1,140 flops, with ``scan_in[15:0]`` and ``scan_out[15:0]`` on the south edge.
+- There are 16 chains of at most 1,090 flops, with ``scan_in[15:0]`` and ``scan_out[15:0]`` on the south edge.
   They are stitched by placement after the first global placement, in the order of their locations. Since
   ``SDFHx1`` has only an inverted output, data inverts along a chain. No chain ends on a synchronizer's first
   stage.
@@ -1593,17 +1602,18 @@ Scan
 - ``test_mode`` bypasses the reset synchronizer. ``rst_n`` is held high during capture.
 - Shift runs at 100 MHz on ``clk``. Our chain shift simulation passes a pattern through each chain.
 
-The chains have little spare. We expect about 11,800 scan flops against 12,800 places:
+The chains have little spare. The table is the plan's estimate, about 11,800 scan flops against 12,800
+places, and the netlist's own count is given below it.
 
 .. list-table::
    :header-rows: 1
 
    * - registers
      - flops (estimate)
-   * - right queue, 6 beats of four 128-bit entries
-     - 2,610
-   * - left queue, 3 beats of four 113-bit entries
-     - 1,360
+   * - right queue, 6 beats of four 116-bit entries
+     - 2,780
+   * - left queue, 4 beats of four 80-bit entries
+     - 1,280
    * - input skid buffers, 2 beats a side
      - 1,300
    * - lookups in flight, schedule and crossbar registers
@@ -1622,11 +1632,10 @@ The chains have little spare. We expect about 11,800 scan flops against 12,800 p
      - 11,800
 
 If the first synthesis counts more than 12,800 scan flops, the chains grow past 800 and shift time grows with
-them. No scan port is added. The cross-key packing did that: its 48-entry ring and the packer's held record
-brought the synthesized netlist to 14,521 ``clk`` flops, so the chains hold up to 908 flops and the limit is
-920. The record queue of the fourth latency attempt added 3,654 more, and with 24 run entries and a 44-entry ring
-the netlist has 18,022 scan flops, so the chains hold up to 1,127 and the limit is 1,140. A pattern then shifts
-in 11.4 us at 100 MHz.
+them. No scan port is added. The cross-key packing and the record queue took route-17's netlist to 18,022
+scan flops in chains of up to 1,127, against a limit of 1,140. Route-18's netlist has 17,203, because the
+queue entries no longer store derived fields. Its 15 chains of 1,076 flops and one of 1,063 stay under the
+limit of 1,090, and a pattern shifts in 10.8 us at 100 MHz.
 
 Memory BIST
 ~~~~~~~~~~~
