@@ -1481,7 +1481,7 @@ Macro rows
 
 The data flow runs west to east, with the map lookup at the bottom and the tails at the top. The
 floorplan script places the rows from the core's edges, so the coordinates follow the die. Those below are
-route-15's, read from its final DEF.
+route-18's, read from its final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -1492,16 +1492,16 @@ route-15's, read from its final DEF.
      - y (um)
      - arrangement
    * - map banks 0 to 7, south edge
-     - 43.7 to 148.7
+     - 44.7 to 149.8
      - 2.2 to 44.2
      - four facing pairs, 25.85 um each
    * - compare band
-     - 0 to 179.0
-     - 44.2 to 127.7
+     - 0 to 180.3
+     - 44.2 to 129.8
      - windows, merge core, prefix compare
    * - tail stores, north edge
-     - 87.5 to 170.8
-     - 127.7 to 211.7
+     - 88.8 to 172.1
+     - 129.8 to 213.8
      - two facing pairs, 41.43 um each
 
 - In each pair the western macro is mirrored (MY) and the eastern one is not (R0), so both pin edges face a
