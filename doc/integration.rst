@@ -1,24 +1,26 @@
 Merge-join unit: integration notes
 ==================================
 
-``merge_join`` is handed to chip integration as a hard block of 181.93 x 218.16 um (core 177.61 x 213.84 um)
+``merge_join`` is handed to chip integration as a hard block of 180.31 x 216.00 um (core 175.99 x 211.68 um)
 in ASAP7, with its 12 SRAM macros inside. Signal pins stand on the west, east and south edges, and both
 supplies are pins on M9 over the whole block, where the bumps land. The accelerator places 16 copies, and every
 copy takes the same views.
 
-Every figure below names the run it comes from. Route-17 is the layout that is handed off in release 1.2.
-It was built with the RTL of commit 856bfd7 (the seventh latency attempt, which adds a third record to a pair
-beat and the lookahead's key end in the left head window) and route-16's flow, floorplan rules and
-constraints, and signed off whole from a clean clone of commit 0551693, which adds only a simulation
-assertion to the RTL and rebuilds the same netlist and layout. That run and the release run both ended in
-SIGNOFF PASS. Its timing, electrical, power and IR figures come from sign-off's checks on the final database,
-and the rest from the project's own checks on its final netlist and views. A figure of an older run is given
-only for comparison, with its run, and the runs table lists every run.
+Every figure below names the run it comes from. Route-18 is the layout for release 1.3. It was built with the
+RTL of commit 32a003b, whose queue entries store no derived fields (the left queue keeps each tuple's code and
+row ID, and the right queue drops the tail slot and keeps one out-of-range flag in place of the record type),
+and with the flow of commit a6bfa1b, which puts a buffer back in front of any pin that an input port reaches
+after repair and sets the scan chain limit to 1,090. It was signed off whole from a clean clone of commit
+5b0cd64, which rebuilds the same netlist and layout. That run ended in SIGNOFF OPEN with every check passed
+but the project's area-recovery goal of 38,500 um2, which stays listed (below). Its timing, electrical, power
+and IR figures come from sign-off's checks on the final database, and the rest from the project's own checks
+on its final netlist and views. A figure of an
+older run is given only for comparison, with its run, and the runs table lists every run.
 
 Outline and pins
 ----------------
 
-The pins below were read from route-17's routed DEF. Positions are pin centres in um from the die's lower
+The pins below were read from route-18's routed DEF. Positions are pin centres in um from the die's lower
 left corner, along the edge (y on the west and east edges, x on the south edge). The north edge carries no
 pin.
 
@@ -35,78 +37,78 @@ pin.
    * - left stream
      - west
      - M4
-     - 190
-     - 109.164 to 138.732
-     - in, ``left_tready`` out
+     - 189
+     - 108.012 to 140.364
+     - in
    * - left stream
      - west
      - M6
-     - 138
-     - 109.200 to 138.768
-     - in
+     - 139
+     - 108.048 to 140.304
+     - in, ``left_tready`` out
    * - right stream
      - west
      - M4
-     - 203
-     - 45.420 to 100.716
+     - 195
+     - 42.636 to 99.852
      - in, ``right_tready`` out
    * - right stream
      - west
      - M6
-     - 124
-     - 45.456 to 100.624
+     - 132
+     - 42.640 to 99.856
      - in
    * - pair stream
      - east
      - M4
-     - 303
-     - 54.540 to 130.860
+     - 312
+     - 64.332 to 129.516
      - out
    * - pair stream
      - east
      - M6
-     - 216
-     - 66.960 to 130.832
+     - 207
+     - 64.272 to 129.552
      - out, ``out_tready`` in
    * - exception channel
      - east
      - M4
-     - 75
-     - 141.804 to 150.924
+     - 77
+     - 140.460 to 149.580
      - out, ``exc_tready`` in
    * - exception channel
      - east
      - M6
-     - 56
-     - 141.840 to 150.928
+     - 54
+     - 140.432 to 149.520
      - out
    * - clock and reset
      - south
      - M5
      - 2
-     - 152.172 to 152.940
+     - 150.828 to 151.212
      - in
    * - TAP
      - south
      - M5
      - 5
-     - 152.364 to 152.844
+     - 151.116 to 154.380
      - in, ``tdo`` out
    * - scan
      - south
      - M5
      - 34
-     - 152.268 to 177.804
-     - ``scan_out`` at 154.476 to 156.396, ``scan_in`` at 153.036 to 177.804
+     - 150.924 to 176.172
+     - ``scan_out`` at 155.916 to 157.836, ``scan_in`` at 151.308 to 176.172
    * - ``VDD``, ``VSS``
      - whole block
      - M9
      - 1 each
-     - 33 straps each, below
+     - 32 and 33 straps, below
      - supply
 
-That is 1,346 signal pins and two supply pins. The single pins of the south edge stand close together east of
-the map-bank row:
+That is 1,346 signal pins and two supply pins. The single pins of the south edge stand east of the map-bank
+row, from x 150.8 to 154.4 um, with the first scan inputs among them:
 
 .. list-table::
    :header-rows: 1
@@ -114,31 +116,31 @@ the map-bank row:
    * - pin
      - x (um)
    * - ``rst_n``
-     - 152.172
+     - 150.828
    * - ``scan_en``
-     - 152.268
-   * - ``tck``
-     - 152.364
-   * - ``tdi``
-     - 152.460
-   * - ``tdo``
-     - 152.556
+     - 150.924
    * - ``test_mode``
-     - 152.652
-   * - ``tms``
-     - 152.748
-   * - ``trst_n``
-     - 152.844
+     - 151.020
+   * - ``tck``
+     - 151.116
    * - ``clk``
-     - 152.940
+     - 151.212
+   * - ``trst_n``
+     - 152.076
+   * - ``tdi``
+     - 153.036
+   * - ``tms``
+     - 153.900
+   * - ``tdo``
+     - 154.380
 
 - Pin shapes touch the die edge. They are 0.084 x 0.024 um on M4, 0.069 x 0.032 um on M6 and 0.024 x 0.084 um
   on M5.
 - The pin regions keep 4 um clear of every corner. The south pins may only lie east of the map-bank row, from
-  1 um past the last bank's edge (x 152.11) to 4 um short of the south-east corner (x 177.93). Within those
+  1 um past the last bank's edge (x 150.76) to 4 um short of the south-east corner (x 176.31). Within those
   regions the pins were placed where their logic sits, so the west and exception bands above are narrower than
-  their regions. The south pins and the pair stream span their whole regions, the pair stream from y 54.5 to
-  130.9.
+  their regions. The south pins span their whole region, and the pair stream's band runs from 10.3 um above the
+  bottom of its region (y 54.0 to 129.6) to its top.
 - Inside the block each SRAM has a placement keep-out of 1.0 um in x and 1.08 um in y, which the floorplan
   check holds.
 - The abstract blocks M1 to M8 and the implant layers over the whole outline. M8 holds the block's straps.
@@ -181,14 +183,14 @@ pad feeds the M9 straps of its net that run under it. The pad centres are:
      - VDD
      - VSS
 
-Each rail has eight bumps. The grid ends at y 200 um, so the strip north of y 200 um holds no bump. The pads
-of the column at x 175 um reach 3.1 um past the east edge, so fewer straps run under them. They are fed at 30
-points each, where the other pads have 30 to 40. The feed points number 280 for each rail. The point farthest
-from a VDD bump is the north-west corner (87 um), and from a VSS bump the south-west corner (79 um). The feed
-points under each pad are written into the sign-off configuration from the routed layout by a committed
-script, and sign-off stops when they no longer fit the die. The IR figures hold for these bump sites only. A
-top whose bump grid is offset from the block's corner moves the feed points, and the block must then be
-measured again with the top's sites.
+Each rail has eight bumps. The grid ends at y 200 um, so the strip north of y 200 um holds no bump. The pads of
+the column at x 175 um reach 4.7 um past the east edge, so fewer straps run under them. They are fed at 20
+points for a VDD pad and 30 for a VSS pad, where the other pads have 30 to 40. The feed points number 260 for
+VDD and 280 for VSS. The point farthest from a VDD bump is the north-west corner (85 um), and from a VSS bump
+the south-west corner (79 um). The feed points under each pad are written into the sign-off configuration from
+the routed layout by a committed script, and sign-off stops when they no longer fit the die. The IR figures hold
+for these bump sites only. A top whose bump grid is offset from the block's corner moves the feed points, and
+the block must then be measured again with the top's sites.
 
 The grid carries nothing else on M8 and M9:
 
@@ -200,11 +202,12 @@ The grid carries nothing else on M8 and M9:
      - straps
    * - M9
      - vertical
-     - 1.6 um wide, 5.4 um pitch per net, VSS 2.6 um west of VDD, from y 2.151 to 216.009 um
+     - 1.6 um wide, 5.4 um pitch per net, VSS 2.6 um west of VDD, from y 2.151 to 213.849 um (the
+       easternmost VSS strap to 214.560 um)
    * - M8
      - horizontal
-     - 1.6 um wide, 5.4 um pitch per net, VDD from x 4.96 to 179.36 um and VSS from x 2.36 to
-       179.23 um
+     - 1.6 um wide, 5.4 um pitch per net, VDD from x 4.96 to 173.96 um and VSS from x 2.36 to
+       176.76 um
    * - M7
      - vertical
      - 0.544 um wide, 21.6 um pitch, and two more a net over each map bank, 4.32 um apart
@@ -215,8 +218,8 @@ The grid carries nothing else on M8 and M9:
      - horizontal
      - cell rails
 
-The supply pins are the M9 straps themselves, 33 for each net. VDD straps are centred from x 5.76 to
-178.56 um and VSS straps from x 3.16 to 175.96 um.
+The supply pins are the M9 straps themselves, 32 for VDD and 33 for VSS. VDD straps are centred from x 5.76
+to 173.16 um and VSS straps from x 3.16 to 175.96 um.
 
 IR drop share
 ~~~~~~~~~~~~~
@@ -229,7 +232,7 @@ M9. Sign-off holds the block to the whole 3% (2.4% at the virus's own power, the
 section Power and IR), so that limit alone leaves the top nothing. We therefore give the top what the block
 does not use.
 
-Sign-off of route-17's power and IR, with the feed points written for its die, gives these static drops:
+Sign-off of route-18's power and IR, with the feed points written for its die, gives these static drops:
 
 .. list-table::
    :header-rows: 1
@@ -239,23 +242,24 @@ Sign-off of route-17's power and IR, with the feed points written for its die, g
      - at 1.25 times
      - worst point (x, y in um)
    * - VDD
-     - 5.06 mV, 0.80%
-     - 6.33 mV, 1.00%
-     - 174.85, 156.33, in the strip between tail store 3 and the east edge, 1.1 um from the macro, at an end
-       tap and an inverter on the way to ``out_tdata[257]``
+     - 4.40 mV, 0.70%
+     - 5.50 mV, 0.87%
+     - 173.23, 148.77, in the strip between tail store 3 and the east edge, 1.1 um from the macro, at an end
+       tap and an inverter on the way to ``out_tdata[24]``
    * - VSS
-     - 3.69 mV, 0.59%
-     - 4.61 mV, 0.73%
-     - 119.83, 130.14, the clock buffer of tail store 1 (``BUFx12f``), 1.9 um below the macro
+     - 4.06 mV, 0.64%
+     - 5.08 mV, 0.81%
+     - 173.23, 148.50, in the same strip one row lower, at an end tap and an inverter of the prefix
+       compare
 
-On route-17 the block's share is therefore 1.00% per rail at 1.25 times the virus power, the worse of VDD and
-VSS. The top may spend the rest of the 3%, that is 2.00%, on its own drop to the block's M9.
+On route-18 the block's share is therefore 0.87% per rail at 1.25 times the virus power, the worse of VDD and
+VSS. The top may spend the rest of the 3%, that is 2.13%, on its own drop to the block's M9.
 
 The power behind these drops counts the specified 1.5 mW per map bank and 3.0 mW per tail store, 24 mW in
 all, in place of the figures in the macros' own views. Route-8 drew 33.4 mW at SS under the virus, 24.15 mW of
 it in the macros.
 
-Route-17 draws 36.16 mW at SS under the virus, 24.16 mW of it in the macros and 2.51 mW in the clock network.
+Route-18 draws 36.12 mW at SS under the virus, 24.17 mW of it in the macros and 2.57 mW in the clock network.
 
 Clocks and port timing
 ----------------------
@@ -322,11 +326,11 @@ The 530 and 590 ps budgets count from the block's mean clock arrival at its regi
 the ``clk`` pin. The mode constraints name a register clock pin near that mean as the reference of every
 port delay. A top register that talks to the block must therefore see its clock edge about when the block's
 registers do, so the top delivers ``clk`` to the block's pin earlier by the block's insertion delay (about
-268 to 321 ps at SS on route-17, early to late, from the table below). The timing models time every port from
+287 to 342 ps at SS on route-18, early to late, from the table below). The timing models time every port from
 the edge at the ``clk`` pin with the block's tree inside their arcs, so a top that times with them needs no
 correction by hand.
 
-The block's insertion delay, from the ``clk`` pin with the assumed driver to the sinks, on route-17's
+The block's insertion delay, from the ``clk`` pin with the assumed driver to the sinks, on route-18's
 extracted layout (the project's skew check, early with the 0.95 derate and late with 1.05):
 
 .. list-table::
@@ -339,23 +343,23 @@ extracted layout (the project's skew check, early with the 0.95 derate and late 
      - SRAM clock pins, early and late
      - skew, early and late
    * - SS
-     - 258.1 to 293.9 ps
-     - 303.8 to 342.7 ps
-     - 267.5 to 274.0, 312.3 to 320.8 ps
-     - 270.7 to 284.3, 312.3 to 328.5 ps
-     - 35.8, 38.8 ps
+     - 280.2 to 312.4 ps
+     - 324.1 to 363.8 ps
+     - 287.4 to 294.4, 334.4 to 341.7 ps
+     - 281.2 to 307.7, 323.6 to 352.3 ps
+     - 32.1, 40.2 ps
    * - FF
-     - 153.4 to 177.0 ps
-     - 178.9 to 204.3 ps
-     - 159.3 to 163.0, 184.5 to 189.2 ps
-     - 161.9 to 175.2, 185.7 to 198.9 ps
-     - 23.6, 25.4 ps
+     - 162.6 to 184.5 ps
+     - 188.1 to 214.2 ps
+     - 169.5 to 174.0, 196.0 to 200.8 ps
+     - 166.0 to 182.8, 189.9 to 210.0 ps
+     - 21.9, 26.2 ps
 
-The check counts 18,039 ``clk`` sinks, 12 of them SRAM clock pins, against the 80 ps skew limit. It does
-not measure ``tck``. The clock-tree stage of route-17, before routing and with estimated wires, reported
-``tck`` latencies of 118.4 to 141.5 ps at SS and 68.9 to 85.8 ps at FF, from the earliest early to the latest
-late arrival. The tree builder gave the 118 ``tck`` sinks four buffer levels where route-16 had three, and
-the latency at SS is about 35 ps more than route-16's 84.0 to 101.3 ps.
+The check counts 17,217 ``clk`` sinks, 12 of them SRAM clock pins, against the 80 ps skew limit. It does
+not measure ``tck``. The clock-tree stage of route-18, before routing and with estimated wires, reported
+``tck`` latencies of 126.2 to 150.6 ps at SS and 73.7 to 88.8 ps at FF, from the earliest early to the latest
+late arrival. As on route-17, the tree builder gave the 118 ``tck`` sinks four buffer levels, and the latency
+at SS is about 8 ps more than route-17's 118.4 to 141.5 ps.
 
 Resets
 ------
@@ -392,15 +396,15 @@ The reset lengths and behaviour are those of the interface specification, sectio
 Scan
 ----
 
-Every ``clk`` register except the two reset synchronizer flops is a scan flop, on 16 chains from
-``scan_in[i]`` to ``scan_out[i]``. The ``tck`` registers of the TAP are not scanned and are tested through the
-TAP. The floorplan check on route-17's placed layout counted 18,025 flops on chains, 1,120 to 1,127 a chain.
-The chains are stitched by placement, so their order changes with each layout, and the final netlist is the
-reference for pattern generation.
+Every ``clk`` register except the two reset synchronizer flops is a scan flop, on 16 chains from ``scan_in[i]``
+to ``scan_out[i]``. The ``tck`` registers of the TAP are not scanned and are tested through the TAP. The
+floorplan check on route-18's placed layout counted 17,203 flops on chains, 1,063 to 1,076 a chain, against a
+limit of 1,090. The chains are stitched by placement, so their order changes with each layout, and the final
+netlist is the reference for pattern generation.
 
 The ``SDFHx1`` scan flops have only an inverted output, so data inverts at every flop along a chain. The
 polarity from ``scan_in`` to ``scan_out`` follows from the count of flops and inverters in each chain. The scan
-check traced route-17's final netlist as follows:
+check traced route-18's final netlist as follows:
 
 .. list-table::
    :header-rows: 1
@@ -409,14 +413,14 @@ check traced route-17's final netlist as follows:
      - flops
      - ``scan_out`` against ``scan_in``
    * - 0 to 14
-     - 1,127 each
-     - inverted
-   * - 15
-     - 1,120
+     - 1,076 each
      - not inverted
+   * - 15
+     - 1,063
+     - inverted
 
 To shift, hold ``test_mode`` and ``scan_en`` high and ``rst_n`` high, and clock ``clk`` at 100 MHz. ``scan_en``
-also holds every clock gate open through its test enable. One load of 1,127 bits takes 11.27 us. For capture
+also holds every clock gate open through its test enable. One load of 1,076 bits takes 10.76 us. For capture
 ``scan_en`` goes low with ``test_mode`` still high.
 
 The project's scan check (``make scan-shift``) simulates the final netlist in four states from an unknown
@@ -426,7 +430,7 @@ the netlist, and a chain passes when the simulated delay and polarity equal the 
 within the limit. Every scan flop must be on a chain. Sign-off does not run this check, and ``make signoff``
 runs it ahead of the sign-off command.
 
-On route-17 the scan check passed through all 16 chains (``SCAN SHIFT PASS: 16 chains``), and the four-state
+On route-18 the scan check passed through all 16 chains (``SCAN SHIFT PASS: 16 chains``), and the four-state
 reset check on the same netlist (``make reset-xcheck``) left no control output unknown after either reset
 (``RESET XCHECK PASS``).
 
@@ -510,14 +514,14 @@ through the TAP. Timing of the march is left to sign-off's timing in the ``mbist
 behavioural models. Sign-off's own gate-level simulation also runs the testbench's BIST test on the final
 netlist.
 
-On route-17 both final-netlist runs passed: with good memories the sequence read done and pass, and with
+On route-18 both final-netlist runs passed: with good memories the sequence read done and pass, and with
 map bank 6, address 181, bit 19 stuck at 0 it read status ``0x56AC080C`` (done, fail, memory 6, address 181,
 element 2), as the sequence generated for that fault expects.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from route-17's final database, its extraction and its GDS, into
+``make views`` builds every view from route-18's final database, its extraction and its GDS, into
 ``build/views``, and then reads them back as a top would.
 
 .. list-table::
@@ -538,7 +542,7 @@ Hand-off views
        chains and the 12 SRAM instances.
    * - abstract
      - ``merge_join.lef``
-     - The final database. Outline 181.93 x 218.16 um, the signal pins of the table above, ``VDD`` and ``VSS``
+     - The final database. Outline 180.31 x 216.00 um, the signal pins of the table above, ``VDD`` and ``VSS``
        on M9, and obstructions on M1 to M8 and the implant layers over the whole block.
    * - timing models
      - ``merge_join_SS.lib``, ``merge_join_FF.lib``
@@ -561,12 +565,12 @@ corner. A top that times the ``shift`` or ``mbist`` mode through the block uses 
 that mode's constraints, since the models cover the functional mode alone. The kit's SRAM views are typical
 only, so the macro timing in every view, and the macro power behind the IR figures, are estimates.
 
-On route-17 the views read-back passed: 30 ports (1,346 bits) agree in the netlist, the abstract, the GDS
-and both models, and in 96 comparisons the models' port timing is within 0.8 ps of the block's own at SS and
-FF (margin 5 ps). The fast model gives ``out_tvalid`` 266.6 to 310.6 ps after the ``clk`` edge at the pin,
-and the slow model 484.0 to 583.8 ps. On copies of route-17's views the read-back failed with the pin
+On route-18 the views read-back passed: 30 ports (1,346 bits) agree in the netlist, the abstract, the GDS
+and both models, and in 96 comparisons the models' port timing is within 1.3 ps of the block's own at SS and
+FF (margin 5 ps). The fast model gives ``out_tvalid`` 298.3 to 346.3 ps after the ``clk`` edge at the pin,
+and the slow model 569.2 to 667.2 ps. On copies of route-18's views the read-back failed with the pin
 ``exc_tlast`` taken out of the abstract (the missing port), and with the slow model copied in as the fast one
-(48 failures, among them ``out_tvalid`` at 484.0 to 583.8 ps against the block's 266.7 to 310.3 ps at FF).
+(47 failures, among them ``out_tvalid`` at 569.2 to 667.2 ps against the block's 298.2 to 345.8 ps at FF).
 
 What was not checked
 --------------------
@@ -576,9 +580,9 @@ What was not checked
   No device is extracted and nothing is compared at transistor level. The SRAMs are black boxes, traced to
   their pins alone.
 
-- DRC runs the flow's KLayout deck on a sample of windows (84 of 418 on route-17), and markers of rules that
-  stock blocks also break are counted, not judged (73,662 on route-17). ASAP7 has no antenna rules, so no
-  antenna check applies.
+- DRC runs the flow's KLayout deck on a sample of windows (84 of 418 in route-18's whole sign-off), and markers
+  of rules that stock blocks also break are counted, not judged (75,509 in 17 rules on route-18, 73,662 in 16
+  on route-17). ASAP7 has no antenna rules, so no antenna check applies.
 - SRAM timing rests on typical-only views derated by 10% at SS and FF, so the macro paths and the hold at the
   SRAM inputs are estimates.
 - Macro power is the specified 1.5 and 3.0 mW, not a figure of the macros. Power and IR are therefore
@@ -593,6 +597,8 @@ What was not checked
   functional mode covers it.
 - The netlist simulations of scan and BIST run without timing. No simulation with back-annotated delays was
   made.
+- The die of route-18 is 180.3 x 216.0 um (38,947 um2). It meets the specification's goal of 39,700 um2
+  but misses sign-off's area-recovery goal of 38,500 um2, which stays listed as open in ``signoff/pending``.
 - The 12-cycle pair latency holds in the sign-off's runs, in the slow mixes and in the sweep of keys without left
   tuples, but not in every random mix of small keys. Over seeds 1 to 200 of the latency run
   (``make latency-seeds``), pairs leave 13 cycles after their output slot at 5 seeds, all in the mix of 1 x 1,

@@ -145,6 +145,13 @@ and hold at FF. In brackets, the drop at 1.25 times the virus power, which is 1.
      - 38.5 ps
      - 7.2 ps
      - 36.16 mW (24.16, 2.51, 9.50)
+   * - route-18: queue entries without derived fields on a smaller die, feed points written for it
+     - 4.40 mV, 0.70% (0.87%)
+     - 4.06 mV, 0.64% (0.81%)
+     - both: strip between tail store 3 and the east edge, 1.1 um from the macro
+     - 48.7 ps
+     - 7.9 ps
+     - 36.12 mW (24.17, 2.57, 9.38)
 
 Status. Route-14 carries all three fixes: the M7 straps over the map banks, the SRAM clock buffers outside
 the macro halos, and the empty row pieces at the channel mouths. Route-11 had failed on slew, which the ECO
@@ -184,6 +191,21 @@ The VDD peak is an inverter on the way to ``out_tdata[257]`` beside the end tap 
 between tail store 3 and the east edge, 18.7 um from the nearest VDD bump. The VSS peak is the clock buffer of
 tail store 1 (16.8 uW), 1.9 um below the macro and 44.1 um from the nearest VSS bump.
 
+Route-18 carries the same three fixes on the RTL whose queue entries store no derived fields, on a die 1.6 um
+narrower and 2.2 um lower than route-17's. Its feed points were written for that die (``make power-sources``),
+which leaves 20 points under each VDD pad and 30 under each VSS pad of the column at x 175 um. Its row comes
+from sign-off's power and IR checks, with the slack of its slack and electrical run::
+
+    drop/VDD pass: 0.6981 % (at most 2.4), 4.4 mV at rebuffer9625 (173.367, 148.77)
+    drop/VSS pass: 0.6446 % (at most 2.4), 4.06 mV at _067861_ (173.367, 148.5)
+
+Both peaks lie one row apart in the strip between tail store 3 and the east edge, 1.1 um from the macro and
+beside the end taps of their rows, near where route-17's VDD peak was. The VDD peak is a timing-repair
+inverter on the way to ``out_tdata[24]``, 26.4 um from the nearest VDD bump, and the VSS peak an inverter of
+the prefix compare, 23.7 um from the nearest VSS bump. Against route-17 the VDD drop falls from 5.06 to
+4.40 mV, and the VSS drop rises from 3.69 to 4.06 mV, with its peak no longer at tail store 1's clock buffer
+but in this strip.
+
 Routing and timing of the trials
 --------------------------------
 
@@ -211,3 +233,6 @@ What was run and what was not
 - Route-17: ``signoff run signoff/merge_join.toml --only power,ir`` on its final database, once with
   route-16's feed points and once with those of its own die, and ``--only slack,electrical``. Its whole
   sign-off (a clean clone of commit 0551693) read the same power and IR: 36.16 mW, VDD 0.80% and VSS 0.59%.
+- Route-18: ``signoff run signoff/merge_join.toml --only power,ir`` on its final database with the feed points
+  of its own die, and ``--only slack,electrical``. Its whole sign-off (a clean clone of commit 5b0cd64) read
+  the same power and IR: 36.12 mW, VDD 0.70% and VSS 0.64%.

@@ -1,6 +1,40 @@
 Mutant survivors: tests and proofs
 ==================================
 
+Route-18's RTL
+--------------
+
+Route-18's queue entries store no derived field (record "Area recovery"). The whole sign-off of route-18 (a
+clean clone of commit 5b0cd64) drew 53 mutants of the new RTL and caught 29 of 30, with two proved
+equivalent and one set aside, and 20 of 20 in control logic. Numbered as in that run's ``mutants.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - no.
+     - mutation
+     - answer on route-18's RTL
+   * - 1
+     - ``mask_block[j]`` stuck at 0 in one unrolled copy (``merge_core.sv:581``)
+     - the survivor of every earlier RTL. The lane-0 induction proof passed in that run (sby PASS, 879 s), and
+       its negative case, the lane-1 patch, failed in 5 s with a counterexample
+   * - 9
+     - bit 5 of the ring index's wrap stuck at 0 in the packer's ``next_entry`` (``merge_join_pkg.sv:90``)
+     - proved equivalent by sign-off. An index below 44 plus a step of at most 3 minus 44 never sets bit 5
+   * - 28
+     - ``record_left_run`` stuck at 1 after ``if (single_done)`` (``merge_core.sv:745``)
+     - proved equivalent by sign-off on this RTL, where it had survived before. The committed induction proof
+       passed as well (sby PASS, 226 s), and its negative case failed in 19 s with a counterexample
+
+No mutant fell on the changed lines of the left lane wiring, the crossbar's entry or the merge stage's record
+type and tail slot. Those are covered by the port digests against release 1.2 (``make occupancy-compare``) and
+by the committed fault ``tests/faults/tail_slot_offset.patch``, which sign-off's faults check saw caught by
+``+test=virus``. Lines were 99.86% covered (1,455 of 1,457) and branches 99.59% (485 of 487). The lines never
+reached are ``merge_core.sv`` 719 and 720, and the branches the ``if`` at 719 and the ``else`` at 724, as on
+route-17: a prefix result that arrives while the right head is not unmapped (719 and 720), and a prefix tie
+met while the exception queue has no room (724). No run of the list reaches either, and whether they can
+happen at all was not worked out.
+
 Route-17's RTL
 --------------
 

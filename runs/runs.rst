@@ -218,3 +218,14 @@ Cells count every instance but the macros and fill, taps and port buffers includ
      - 56.8%
      - 84,178
      - ``route_17.rst``
+   * - route-18
+     - commit 32a003b, queue entries without derived fields (commit 5b0cd64 in the whole sign-off)
+     - GDS, whole sign-off
+     - +48.7 (sign-off), +32.3 (flow)
+     - 0
+     - +7.9 (sign-off), +9.9 (flow)
+     - 3
+     - 0
+     - 56.9%
+     - 83,629
+     - ``route_18.rst``
