@@ -177,8 +177,10 @@ Attempts
    entry from 128 to 116 bits. That removed 822 flops and their shift multiplexers: the left window lost
    271 um2 and the right window 163 um2, and the floorplan's cell area fell from 11,529 to 11,161 um2 (die
    38,947 um2). The ports behave the same in every cycle of all 221 runs (``make occupancy-compare`` against
-   release 1.2's digests in ``runs/port_digests.txt``). A review of the change found no functional fault
-   (design review rows Y1 to Y3).
+   release 1.2's digests in ``runs/port_digests.txt``). The committed fault ``tests/faults/tail_slot_offset.patch``
+   (the tail slot taken one bit too low) fails 8 of the bench's 12 runs in the simulator and stops ``make
+   occupancy`` on unknown values at the ports, and sign-off's faults check saw the bench catch it. A review of the
+   change found no functional fault (design review rows Y1 to Y3).
 
 3. **Synthesis for area.** On route-18's RTL:
 
@@ -218,6 +220,33 @@ right and four left beats of queue, the 44-entry ring, six queued records and th
 the output register with its skid register. Reaching 38,500 um2 needs another 275 um2 at the floorplan, which
 is about 750 scan flops or a quarter of the run buffer's read logic. Either takes a change of function (a depth
 or a port fewer) or of a pipeline stage, which this job does not make.
+
+What the nearest such change would cost was measured on scratch copies of route-18's RTL and not taken. With
+the record queue cut from 6 to 5 or 4 records, synthesis and the floorplan script give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - record queue
+     - floorplan cells um2
+     - die um2
+     - ``make latency-seeds``, seeds 1 to 200
+   * - 6 (route-18)
+     - 11,160.8
+     - 38,947
+     - 5 seeds with late pairs (13 cycles), none below its rate
+   * - 5
+     - 11,057.0
+     - 38,852
+     - 11 seeds with late pairs (13 cycles), 1 with a join below its rate
+   * - 4
+     - 10,616.0
+     - 38,037
+     - 26 seeds with late pairs (up to 14 cycles), 94 with a join below its rate
+
+Only the queue of four meets the goal, at the cost of rate and latency that the specification promises. The
+synthesis of the five-record queue took 104 um2 off, half of what its 609 flops count at the floorplan, which
+shows how far synthesis moves the rest between two builds.
 
 Layout
 ------
