@@ -27,12 +27,14 @@ module exception_queue
   localparam int POINTER_BITS = $clog2(DEPTH);
 
   // ROOM
-  // A core record is written the cycle after its decision, so the core keeps three entries in hand. A
-  // configuration record waits while the core writes, which leaves one write port.
+  // A core record is written the cycle after its decision, so at a decision the entries in use are the count and
+  // the core write in flight (core_valid), and the core may decide while one entry is left. A configuration record
+  // is written at once, and only while the core does not write, which leaves one write port; it leaves an entry
+  // for a core decision in the same cycle. Every entry can fill.
   logic [POINTER_BITS:0] count;
 
-  assign core_room = count <= (POINTER_BITS+1)'(DEPTH - 3);
-  assign config_ready = !core_valid && count <= (POINTER_BITS+1)'(DEPTH - 3);
+  assign core_room = core_valid ? count <= (POINTER_BITS+1)'(DEPTH - 2) : count <= (POINTER_BITS+1)'(DEPTH - 1);
+  assign config_ready = !core_valid && count <= (POINTER_BITS+1)'(DEPTH - 2);
   assign config_pending = config_valid;
 
   // WRITES

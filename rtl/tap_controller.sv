@@ -80,22 +80,25 @@ module tap_controller (
   end
 
   // INSTRUCTION REGISTER
+  // The shift stage moves on the rising tck edge; the instruction is latched on the falling edge in Update-IR and
+  // reset on the falling edge in Test-Logic-Reset, as IEEE 1149.1 asks, so both act while tck stays low after it.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir_shift <= IR_CAPTURE;
-      instruction <= IR_BYPASS;
-    end else begin
-      if (state == CAPTURE_IR) begin
-        ir_shift <= IR_CAPTURE;
-      end else if (state == SHIFT_IR) begin
-        ir_shift <= {tdi, ir_shift[3:1]};
-      end
+    end else if (state == CAPTURE_IR) begin
+      ir_shift <= IR_CAPTURE;
+    end else if (state == SHIFT_IR) begin
+      ir_shift <= {tdi, ir_shift[3:1]};
+    end
+  end
 
-      if (state == TEST_LOGIC_RESET) begin
-        instruction <= IR_BYPASS;
-      end else if (state == UPDATE_IR) begin
-        instruction <= ir_shift;
-      end
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      instruction <= IR_BYPASS;
+    end else if (state == TEST_LOGIC_RESET) begin
+      instruction <= IR_BYPASS;
+    end else if (state == UPDATE_IR) begin
+      instruction <= ir_shift;
     end
   end
 
@@ -120,7 +123,6 @@ module tap_controller (
       control_shift <= 4'd0;
       status_shift <= 32'd0;
       bypass <= 1'b0;
-      bist_control <= 4'd0;
     end else begin
       if (state == CAPTURE_DR) begin
         bypass <= 1'b0;
@@ -139,14 +141,19 @@ module tap_controller (
           status_shift <= {tdi, status_shift[31:1]};
         end
       end
+    end
+  end
 
-      // Test-Logic-Reset also clears the control register, so that BIST never holds the streams while
-      // the test logic is reset.
-      if (state == TEST_LOGIC_RESET) begin
-        bist_control <= 4'd0;
-      end else if (state == UPDATE_DR && select_control) begin
-        bist_control <= control_shift;
-      end
+  // BIST CONTROL REGISTER
+  // Latched on the falling tck edge in Update-DR. Test-Logic-Reset clears it on the falling edge, so that BIST
+  // never holds the streams while the test logic is reset, even with tck stopped low there.
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      bist_control <= 4'd0;
+    end else if (state == TEST_LOGIC_RESET) begin
+      bist_control <= 4'd0;
+    end else if (state == UPDATE_DR && select_control) begin
+      bist_control <= control_shift;
     end
   end
 
