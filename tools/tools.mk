@@ -21,6 +21,8 @@ PNR_RUN = PNR_HOOKS=tools/pnr_hooks.tcl $(PNR) -no_init -no_splash -exit -thread
 # SIMULATION
 # $(call sim_run,FILE_LIST,TOP,PLUSARGS)
 sim_run = $(SIM) -f $(1) --top $(2) --seed 1 --threads 1 $(3)
+# $(call sim_param,NAME,VALUE): a parameter of the bench's top, as an option of sim_run's PLUSARGS
+sim_param = -G$(1)=$(2)
 # $(call sim_last_line,LOG): the last line that the bench printed, without the simulator's own notes
 sim_last_line = grep -v -e '^\s*$$' -e '^poppy: ' $(1) | tail -1
 # $(call sim_netlist_run,FILE_LIST,TOP,PLUSARGS): a gate-level netlist in four states from an unknown start, with
