@@ -171,16 +171,17 @@ sweep: $(SWEEP_DIR)/pass
 
 # LATENCY RUN OVER SEEDS
 # The bench list runs the latency run at seed 1. Here it runs at seeds 1 to LATENCY_SEEDS, four at a time, then
-# the drain joins (+test=drains) once, and checks/latency_seeds.py reads every log: a late pair or a join below
-# its rate fails, unless the key below stands in signoff/pending. Joins with bank conflicts are timed and judged
-# like the others, and are listed with their figures. A join that the bench cannot time fails, pending or not.
+# the drain joins (+test=drains) once, and checks/latency_seeds.py reads every log: a late pair fails unless a row
+# of the listing below covers its seed and join at that figure or more, a listed row that the runs no longer reach
+# fails, and a join below its rate or one that the bench cannot time always fails. Joins with bank conflicts are
+# timed and judged like the others, and are listed with their figures.
 LATENCY_SEEDS_DIR := build/sim/latency_seeds
 LATENCY_SEEDS := 200
-LATENCY_SEEDS_KEY := latency_seeds
+LATENCY_LISTING := tests/latency_misses.txt
 
 $(LATENCY_SEEDS_DIR)/inputs.sha: FORCE
 	@test -n "$(BENCH_TOP)" || { echo "design.json gives no bench"; exit 1; }
-	$(call content_stamp,$(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS) checks/latency_seeds.py signoff/pending,\
+	$(call content_stamp,$(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS) checks/latency_seeds.py $(LATENCY_LISTING),\
 		$(LATENCY_SEEDS) $(TOOL_VERSIONS))
 
 $(LATENCY_SEEDS_DIR)/report.txt: $(LATENCY_SEEDS_DIR)/inputs.sha
@@ -190,12 +191,38 @@ $(LATENCY_SEEDS_DIR)/report.txt: $(LATENCY_SEEDS_DIR)/inputs.sha
 		+test=latency +seed=SEED +period_ns=$(SIM_PERIOD_NS)) < /dev/null > $(LATENCY_SEEDS_DIR)/seedSEED.log 2>&1; true'
 	@$(call sim_run,$(LATENCY_SEEDS_DIR)/files.f,$(BENCH_TOP),+test=drains +seed=1 +period_ns=$(SIM_PERIOD_NS)) \
 		< /dev/null > $(LATENCY_SEEDS_DIR)/drains.log 2>&1; true
-	$(PYTHON) checks/latency_seeds.py --logs $(LATENCY_SEEDS_DIR) --seeds $(LATENCY_SEEDS) --pending signoff/pending \
-		--key $(LATENCY_SEEDS_KEY) > $@.new || { cat $@.new; exit 1; }
+	$(PYTHON) checks/latency_seeds.py --logs $(LATENCY_SEEDS_DIR) --seeds $(LATENCY_SEEDS) --listing $(LATENCY_LISTING) \
+		> $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $@
 
 latency-seeds: $(LATENCY_SEEDS_DIR)/report.txt
+
+# LATENCY BY RUN LENGTH
+# The latency run at seed 1 with the bench's run depth set to each length from 8 to 24, so that its RUN_DEPTH
+# probe joins (a run of that length and one right tuple, from each first lane, alone and behind a 1 x run key)
+# give the latency of that run length. The unit keeps its own RUN_DEPTH of 24. Only the probe joins are read.
+LATENCY_LENGTHS_DIR := build/sim/latency_lengths
+LATENCY_LENGTHS := 8-24
+
+$(LATENCY_LENGTHS_DIR)/inputs.sha: FORCE
+	@test -n "$(BENCH_TOP)" || { echo "design.json gives no bench"; exit 1; }
+	$(call content_stamp,$(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS) checks/latency_lengths.py,\
+		$(LATENCY_LENGTHS) $(TOOL_VERSIONS))
+
+$(LATENCY_LENGTHS_DIR)/report.txt: $(LATENCY_LENGTHS_DIR)/inputs.sha
+	@rm -f $@ $(LATENCY_LENGTHS_DIR)/length*.log
+	printf '%s\n' $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) > $(LATENCY_LENGTHS_DIR)/files.f
+	@seq $(subst -, ,$(LATENCY_LENGTHS)) | xargs -P 4 -I LENGTH sh -c '$(call sim_run,$(LATENCY_LENGTHS_DIR)/files.f,\
+		$(BENCH_TOP),$(call sim_param,RUN_DEPTH,LENGTH) +test=latency +period_ns=$(SIM_PERIOD_NS)) < /dev/null \
+		> $(LATENCY_LENGTHS_DIR)/lengthLENGTH.log 2>&1; true'
+	$(PYTHON) checks/latency_lengths.py --logs $(LATENCY_LENGTHS_DIR) --lengths $(LATENCY_LENGTHS) > $@.new \
+		|| { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+.PHONY: latency-lengths
+latency-lengths: $(LATENCY_LENGTHS_DIR)/report.txt
 
 # CELL ORIGIN
 # Every cell of the final netlist sorted by the step that made it, against the synthesized netlist

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""The latency run at many seeds and the drain joins: late pairs, slow joins, joins with bank conflicts and joins
-the bench could not time."""
+"""The latency run at many seeds and the drain joins against the listed misses: late pairs, slow joins, joins with
+bank conflicts and joins the bench could not time."""
 import argparse
 import re
 import sys
@@ -98,21 +98,90 @@ def read_drains(path):
     return joins, errors
 
 
+def parse_seeds(text, seeds):
+    if text == "all":
+        return set(range(1, seeds + 1))
+    chosen = set()
+    for part in text.split(","):
+        low, _, high = part.partition("-")
+        chosen.update(range(int(low), int(high or low) + 1))
+    return chosen
+
+
+# One row a join shape: the seeds (all, a list of seeds and ranges, or drains), the join as the bench names it,
+# and the longest latency in cycles after the slot. Random joins are named "random SHAPE".
+def read_listing(path, seeds):
+    rows = {}
+    errors = []
+    if not path.is_file():
+        return rows, [f"listing: no file {path}"]
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = [field.strip() for field in line.split("|")]
+        if len(fields) != 3 or not fields[2].isdigit():
+            errors.append(f"listing: line {number} is not 'seeds | join | cycles': {line}")
+            continue
+        try:
+            chosen = {"drains"} if fields[0] == "drains" else parse_seeds(fields[0], seeds)
+        except ValueError:
+            errors.append(f"listing: line {number} has no seeds that this script reads: {line}")
+            continue
+        for seed in chosen:
+            if (seed, fields[1]) in rows:
+                errors.append(f"listing: line {number} lists {fields[1]} at seed {seed} again")
+            rows[(seed, fields[1])] = int(fields[2])
+    return rows, errors
+
+
+def seed_ranges(seeds, all_seeds):
+    if seeds == set(range(1, all_seeds + 1)):
+        return "all"
+    ranges = []
+    for seed in sorted(seeds):
+        if ranges and seed == ranges[-1][1] + 1:
+            ranges[-1][1] = seed
+        else:
+            ranges.append([seed, seed])
+    return ",".join(str(low) if low == high else f"{low}-{high}" for low, high in ranges)
+
+
+def write_listing(seen, all_seeds):
+    names = {}
+    for (seed, name), cycles in seen.items():
+        names.setdefault(name, ({}, []))[0][seed] = cycles
+    for name, (seeds, _) in sorted(names.items()):
+        if "drains" in seeds:
+            print(f"drains | {name} | {seeds['drains']}")
+        else:
+            print(f"{seed_ranges(set(seeds), all_seeds)} | {name} | {max(seeds.values())}")
+
+
+def shape(join, log):
+    if join < log["random_joins"]:
+        return f"random {SHAPES[join % 6]}"
+    index = join - log["random_joins"]
+    if index < len(log["named"]):
+        return log["named"][index]
+    return f"join {join}"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--logs", type=Path, required=True)
     parser.add_argument("--seeds", type=int, required=True)
-    parser.add_argument("--pending", type=Path, required=True)
-    parser.add_argument("--key", required=True)
+    parser.add_argument("--listing", type=Path, required=True)
+    parser.add_argument("--write-listing", action="store_true",
+                        help="print a listing of what the logs show, and judge nothing")
     args = parser.parse_args()
 
-    late_seeds = []
+    listing, errors = read_listing(args.listing, args.seeds) if not args.write_listing else ({}, [])
+    seen = {}
     slow_seeds = []
     untimed_seeds = []
     conflict_seeds = []
     conflict_worst = 0
-    errors = []
-    worst = 0
+    notes = []
     for seed in range(1, args.seeds + 1):
         path = args.logs / f"seed{seed}.log"
         if not path.is_file():
@@ -128,14 +197,15 @@ def main():
         for line in log["other"]:
             errors.append(f"seed {seed}: {line}")
         if log["late"]:
-            late_seeds.append(seed)
-            worst = max(worst, max(log["late"].values()))
             joins = ", ".join(f"{describe(join, log)} at {cycles}"
                               for join, cycles in sorted(log["late"].items()))
-            print(f"seed {seed}: late pairs in {joins} cycles")
+            notes.append(f"seed {seed}: late pairs in {joins} cycles")
+        for join, cycles in log["late"].items():
+            key = (seed, shape(join, log))
+            seen[key] = max(seen.get(key, 0), cycles)
         if log["slow"]:
             slow_seeds.append(seed)
-            print(f"seed {seed}: below the rate in {'; '.join(log['slow'])}")
+            errors.append(f"seed {seed}: below the rate in {'; '.join(log['slow'])}")
         # Every join must be judged: a join that the bench could not time fails, and no listing covers it.
         if log["untimed"]:
             untimed_seeds.append(seed)
@@ -144,7 +214,7 @@ def main():
         if log["conflicts"]:
             conflict_seeds.append(seed)
             for join, (beats, reads, timed, late, longest) in sorted(log["conflicts"].items()):
-                print(f"seed {seed}: bank conflicts in {describe(join, log)}: {beats} beats, {reads} extra reads, "
+                notes.append(f"seed {seed}: bank conflicts in {describe(join, log)}: {beats} beats, {reads} extra reads, "
                       f"{'timed' if timed else 'NOT TIMED'}, {late} late, longest {longest} cycles after the slot")
                 if timed:
                     conflict_worst = max(conflict_worst, longest)
@@ -155,31 +225,57 @@ def main():
 
     drains, drain_errors = read_drains(args.logs / "drains.log")
     errors += drain_errors
-    late_drains = []
     for index, (name, late, longest) in enumerate(drains or []):
-        print(f"drain join {index} ({name}): {late} late, longest {longest} cycles after the slot")
+        notes.append(f"drain join {index} ({name}): {late} late, longest {longest} cycles after the slot")
         if late:
-            late_drains.append(name)
+            seen[("drains", name)] = longest
 
+    if args.write_listing:
+        write_listing(seen, args.seeds)
+        return 1 if errors else 0
+
+    print("\n".join(notes))
+
+    # The listing must give exactly what the runs show: a late join that it leaves out, or one later than its
+    # figure, fails, and so does a row that no run reaches at its figure any more.
+    for key, cycles in sorted(seen.items(), key=str):
+        if key not in listing:
+            errors.append(f"seed {key[0]}: {key[1]} leaves pairs {cycles} cycles after their slot, not listed")
+        elif cycles > listing[key]:
+            errors.append(f"seed {key[0]}: {key[1]} leaves pairs {cycles} cycles after their slot, "
+                          f"listed at {listing[key]}")
+    for key, cycles in sorted(listing.items(), key=str):
+        if key not in seen:
+            errors.append(f"listing: {key[1]} at seed {key[0]} is listed at {cycles} cycles but meets the bound")
+    for name in sorted({key[1] for key in listing}):
+        listed = max(cycles for key, cycles in listing.items() if key[1] == name)
+        worst = max((cycles for key, cycles in seen.items() if key[1] == name), default=0)
+        if worst < listed:
+            errors.append(f"listing: {name} is listed at {listed} cycles, and its runs give at most {worst}")
+
+    late_seeds = sorted({key[0] for key in seen if key[0] != "drains"})
+    worst = max((cycles for key, cycles in seen.items() if key[0] != "drains"), default=0)
     print(f"latency run at seeds 1 to {args.seeds}: {len(late_seeds)} with late pairs (longest {worst} cycles "
           f"after the slot), {len(slow_seeds)} with a join below its rate, {len(conflict_seeds)} with joins that "
           f"hold bank conflicts (longest {conflict_worst} cycles after the slot in them), {len(untimed_seeds)} with "
           f"joins that the bench could not time")
-    print(f"drain joins: {len(late_drains)} of {len(drains or [])} with late pairs")
+    print(f"drain joins: {sum(1 for key in seen if key[0] == 'drains')} of {len(drains or [])} with late pairs")
+    by_shape = {}
+    for (seed, name), cycles in seen.items():
+        if seed != "drains":
+            count, longest = by_shape.get(name, (0, 0))
+            by_shape[name] = (count + 1, max(longest, cycles))
+    for name, (count, longest) in sorted(by_shape.items()):
+        print(f"late: {name} at {count} seeds, longest {longest} cycles after the slot")
     if errors:
         print("\n".join(errors))
-        print("LATENCY SEEDS ERROR")
+        print("LATENCY SEEDS FAIL")
         return 1
-    if not late_seeds and not slow_seeds and not late_drains:
+    if seen:
+        print(f"LATENCY SEEDS PASS against the listing in {args.listing}")
+    else:
         print("LATENCY SEEDS PASS")
-        return 0
-    listed = args.pending.is_file() and any(
-        line.split()[:1] == [args.key] for line in args.pending.read_text().splitlines())
-    if listed:
-        print(f"LATENCY SEEDS LISTED MISS ({args.key} in {args.pending})")
-        return 0
-    print("LATENCY SEEDS FAIL")
-    return 1
+    return 0
 
 
 if __name__ == "__main__":

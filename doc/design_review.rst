@@ -20,7 +20,8 @@ each suspected fault in simulation on a scratch copy of the bench. Rows X6 and X
 seventh latency attempt (a third record in a beat, the lane-5 key end and the lane-3 start that yields to a
 carry), held in the same way on the RTL and the specification of the change. Rows Y1 to Y3 come from the
 review of the queue entry formats of release 1.3, held on the specification and the RTL of the change, which
-found no functional fault.
+found no functional fault. Rows Z1 to Z4 are faults of release 1.3 seen at the ports by new testbench runs and
+by reading the latency measure and the TAP against the requirements and IEEE 1149.1.
 
 .. list-table::
    :header-rows: 1
@@ -396,8 +397,8 @@ found no functional fault.
        made ten cycles after its first tuple entered (the run budget's edge, not the drain). The specification
        now also gives a bank conflict's cost, so every join of every seed is timed; on route-16's RTL one
        conflict join of 200 seeds was late, on route-17's none.
-     - ``make latency-seeds``, now at seeds 1 to 200, and ``+test=drains`` (the late seeds stay listed as
-       ``latency_seeds`` in ``signoff/pending``)
+     - ``make latency-seeds``, now at seeds 1 to 200, and ``+test=drains``. Timed without the hold-off excuse
+       (row Z1), joins A and B leave pairs 13 cycles after their slot, listed in ``tests/latency_misses.txt``
    * - _`X6`
      - Keys of 1 x 1, 1 x 1 and 3 x 3, repeated, at full rate. The 3 x 3 key waits in lanes 2 to 4 under the
        lane-5 key end while the window takes the two one-to-one keys ahead of it, so the merge stage sends 4,
@@ -409,7 +410,7 @@ found no functional fault.
        would need the lookahead in the pair matrix, which was not built. The other shapes of this kind improve:
        3 x 4, 3 x 5 and 3 x 2 keys behind two 1 x 1 keys, and 1 x 2, 1 x 1 and 3 x 3 keys, have no late pair,
        against 5 to 14 late pairs on route-16's RTL.
-     - ``+test=drains`` (third directed join, a listed miss under ``latency_seeds``); the passing shapes in
+     - ``+test=drains`` (third directed join, listed in ``tests/latency_misses.txt``); the passing shapes in
        ``+test=slow_mixes``
    * - _`X7`
      - A third record that never frees its ring entries. The ring's occupancy is cleared when the join closes,
@@ -455,6 +456,42 @@ found no functional fault.
      - ``+test=cases`` and both random runs, which fail on a wrong record type (each of the review's scratch
        faults failed 4 to 6 of the 12 runs); for the tail slot, ``[[fault]]`` tail_slot_offset (sign-off's
        faults check)
+   * - _`Z1`
+     - The latency measure excused the unit's own hold-off. The interface specification counted a cycle with the
+       later tuple's ``tready`` low as a stall, and the specification then counted an excused pair as due 12
+       cycles before its real exit, so the pair and those queued behind it met the bound by construction,
+       although that ``tready`` is the unit's own output and nothing outside the unit stalled.
+     - serious
+     - The measure has no such excuse (interface specification, Throughput and latency; specification,
+       Pipeline and latency). The unit misses the bound: a run's pairs wait for the run's end, up to 15 cycles
+       after the slot at ``RUN_DEPTH``, and joins where one stream backs up leave pairs up to 14 cycles after
+       it. Listed with their figures in ``signoff/pending`` and ``tests/latency_misses.txt``.
+     - ``+test=latency``, ``+test=drains``, ``make latency-seeds``, ``make latency-lengths``
+   * - _`Z2`
+     - ``make latency-seeds`` passed any number of late seeds, any lateness and any join below its rate while
+       its row stood in ``signoff/pending``.
+     - serious
+     - The check holds every late join to ``tests/latency_misses.txt`` by seed and figure, fails on a late join
+       that the listing does not cover, on a figure above it, on a listed join that is no longer late, and on
+       any join below its rate.
+     - ``make latency-seeds``, seen to fail on a late pair edited from 13 to 40 cycles, on a listing without
+       a row, on a join below its rate and on a listed seed that the runs do not reach
+   * - _`Z3`
+     - The exception queue held seven records, not eight. The merge core had room only with three entries
+       free, and with one record a step it stopped with six in the queue and one in the output register, so a
+       join of eight out-of-range records did not close while ``exc_tready`` stayed low.
+     - serious
+     - The room counts the one core write that can be in flight, so every entry fills. The queue holds eight
+       records behind its output register.
+     - ``+test=cases`` (a join of eight records behind a held exception channel)
+   * - _`Z4`
+     - The TAP latched the BIST control register and the instruction at the rising ``tck`` edge that leaves
+       Update-DR or Update-IR, and cleared them at a rising edge inside Test-Logic-Reset. With ``tck`` stopped
+       low in Update-DR no march started, and five ``tck`` cycles with ``tms`` high from Shift-DR left a march
+       holding the streams.
+     - serious
+     - Both registers change on the falling edge in those states, as IEEE 1149.1 asks.
+     - ``+test=mbist`` (``tck`` stopped in Update-DR and in Test-Logic-Reset), ``make mbist``
 
 The review of the fourth attempt also raised five minor points, all corrected in the text: a carry is made in
 MERGE only and never in a cycle that could start a run; the COLLECT next-run start still takes a key of two

@@ -351,7 +351,7 @@ Records come from two sources. The configuration decoder gives ``MISPLACED_CONFI
 ascending, with a ``RUN_OVERFLOW`` record ahead of the ``OVERFLOW_TUPLE`` records of its key. The order between
 the two sources is free. Every erroneous right tuple of a join is reported, also after the left stream has
 ended. A join without a loaded configuration gives only the decoder's records. The exception queue holds 8
-records.
+records behind the ``exc`` output register, which holds a ninth.
 
 Throughput and latency
 ----------------------
@@ -360,19 +360,37 @@ With both streams full, ``out_tready`` high, no bank conflict, no unmapped code 
 sustains four pairs a cycle (at least 3.9 over 2,000 beats a side). The rate of a join is its pairs over the
 cycles from the acceptance of its first left data beat to that of its ``out_tlast`` beat, and over several joins
 the sums of both. A join of one-to-one mapped codes holds at most 512 beats a side, since the map holds 2,048
-codes. A pair of mapped codes leaves at
-most 12 cycles after its output slot, when nothing stalls. A pair is due in the cycle in which the later of its
-two tuples enters. Taken in output order, pair ``k`` of a join has the slot ``s(k)``, the earliest cycle at or
-after its due cycle that is later than ``s(k-4)`` and not before ``s(k-1)``, so the slot is the due cycle
-unless more pairs are due than four a cycle carries. Nothing stalls means that ``out_tready`` and ``exc_tready``
-stay high, both sources offer a beat in every cycle until their last beat, the ``tready`` of the later tuple's
-stream stays high from its entry to the pair's exit, and no beat of the join has an unmapped or erroneous
-code. A right beat whose distinct codes share a map bank is no stall: its extra cycles move the due cycles of
-the right tuples, and its own cycles of ``right_tready`` low excuse no pair, as the specification gives in
-section Pipeline and latency. A tuple enters in the cycle in which its beat is accepted, and a pair leaves in
-the cycle in which its output beat is accepted. Keys of one left and many right tuples, and of many left
+codes.
+
+A pair of mapped codes is due in the cycle in which the later of its two tuples enters. Taken in output
+order, pair ``k`` of a join has the slot ``s(k)``, the earliest cycle at or after its due cycle that is later
+than ``s(k-4)`` and not before ``s(k-1)``, so the slot is the due cycle unless more pairs are due than four a
+cycle carries. The requirements bound a pair's exit at 12 cycles after its slot when nothing stalls. Nothing
+stalls means that ``out_tready`` and ``exc_tready`` stay high, both sources offer a beat in every cycle until
+their last beat, and no beat of the join has an unmapped or erroneous code. The unit's own ``tready`` low is
+no stall. A right beat whose distinct codes share a map bank is no stall either: its extra cycles move the due
+cycles of the right tuples, as the specification gives in section Pipeline and latency. A tuple enters in the
+cycle in which its beat is accepted, and a pair leaves in the cycle in which its output beat is accepted.
+
+The unit meets the bound for one-to-one keys, for keys of one left and many right tuples, and for runs of up
+to 12 left tuples with one right tuple. It misses it in the cases below, which are the longest latencies
+measured (specification, section Pipeline and latency). Keys of one left and many right tuples, of many left
 tuples (up to ``RUN_DEPTH``) and one right tuple, and mixes of these with one-to-one keys, leave at four pairs a
-cycle (at least 3.9), packed across keys, under the same bound.
+cycle (at least 3.9), packed across keys.
+
+.. list-table::
+   :header-rows: 1
+
+   * - keys
+     - longest exit after the slot
+   * - a run of ``L`` left tuples and one right tuple, its first tuple in lane ``j`` of its beat
+     - ``9 + floor((L + j) / 4)`` cycles, 13 to 15 for ``L + j`` of 16 or more (15 at ``RUN_DEPTH``)
+   * - mixes of 1 x 1, 1 x n and n x 1 keys, n from 5 to 24
+     - 14 cycles
+   * - random mixes of keys of 0 to 3 left and 0 to 3 right tuples, or 0 to 2 left and 1 to 6 right tuples
+     - 14 cycles
+   * - the last beats of a join whose streams the unit held off for most of the join
+     - 13 cycles
 
 A right beat takes one extra cycle for each distinct code past the first in its most shared map bank, and
 equal codes share one read.

@@ -921,9 +921,9 @@ Three 1 x 1 keys, then a 4 x 1 key, repeated. Each 4 x 1 key that reaches the lo
 Drains after a held join, cycle by cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first two directed joins of the run ``+test=drains`` hold both streams for most of the join, so that the excused
-pairs leave at the bound and the pairs of the streams' last beats have no cycle in hand. Every output beat of
-the drain must then carry four pairs. The tables below come from the simulator's trace of the seventh
+The first two directed joins of the run ``+test=drains`` hold both streams for most of the join, so that the pairs of
+the streams' last beats drain through the output with few cycles in hand. Every output beat of the drain must
+then carry four pairs. The tables below come from the simulator's trace of the seventh
 attempt's RTL, from a copy of the bench that prints the merge stage each cycle, written as in the tables above,
 with the pairs of the output beat formed in each cycle.
 
@@ -1105,7 +1105,9 @@ Join B holds keys of 1 x 10, 22 x 1, seven of 1 x 1, 17 x 1, 1 x 1, 1 x 14, 1 x 
 1 x 16 and 10 x 1 tuples. The merge stage is ahead and the record queue holds up to four records. On
 route-16's RTL a beat drew on two records at most, so the small window record made beside the run start in
 cycle 5 left a beat of two pairs in cycle 12, with pairs 13 cycles after their slot. With the third record
-the beats stay full to the end of the join, whose longest latency is now 12 cycles.
+the beats stay full to the end of the join. Timed with no allowance for the unit's own hold-off, the join still
+leaves 12 pairs 13 cycles after their slot on route-19's RTL, the first of them in the run of 22 tuples, whose
+first pair waits for the run's end (section Pipeline and latency).
 
 .. list-table::
    :header-rows: 1
@@ -1303,59 +1305,114 @@ A window pair therefore leaves at most 8 cycles after the later of its two tuple
 budget counts whole cycles only, and the bound spans the whole west-to-east flight, so no stage may be added
 to carry a wire. A path that misses is fixed in the RTL during the trial netlist.
 
-A run's pairs wait for the run to end. A run of ``n`` left tuples spans at most ``ceil(n/4) + 1`` beats, and
-its record is made two cycles after the last of them enters, or three when the next key is in the following
-beat. Its first four pairs leave three cycles later and the rest follow at four a cycle, as its tuples came
-in. The view can run up to four tuples behind the input without any stall, for example after a key of two left
-tuples has waited at lanes 3 and 4. The run is then seen to end only when the next key reaches the lookahead,
-so the record is made three cycles after the run's last tuple enters in every alignment. A run of up to 21
-tuples spans at most six beats, and its first pair leaves 5 + 3 + 3 = 11 cycles after its left tuple entered.
-A run of 22 to 25 can span seven beats (for 24, one tuple in lane 3, five full beats and three tuples), and
-its first pair then leaves 6 + 3 + 3 = 12 cycles after, with nothing in hand. Runs of 26 to 28 can span eight
-beats and leave a cycle late by this count. A record queued ahead of a run's record holds pairs earlier in
-the output order, whose slots push the run's slots back by the time that the packer spends on them. At 24 the
-latency run's probes behind a 1 x 24 key give 12 cycles, the same as alone, while at 26 the same probe from
-lane 3 gave 14. This sets ``RUN_DEPTH`` at 25 at most, and at 24 with the ring rule.
+A run's pairs wait for the run to end, since a run longer than ``RUN_DEPTH`` gives no pair at all. The
+first pair of a run of ``L`` left tuples and one right tuple is due when the run's first left tuple enters,
+but the run is seen to end only when the next key reaches the lookahead. Its record is made three cycles after
+the run's last tuple enters, and its first four pairs leave three cycles later. With the run's first tuple in
+lane ``j`` of its beat, the first pair leaves ``9 + floor((L + j) / 4)`` cycles after its slot, which meets the
+bound of 12 cycles for ``L + j`` up to 15 and misses it by 1 to 3 cycles above that:
 
-The bound holds when nothing stalls, which we take to mean all of the following for the pair:
+.. list-table::
+   :header-rows: 1
 
-- both sources offer a beat in every cycle of the join, and ``out_tready`` is high
-- the ``tready`` of the later tuple's own stream is not low before that stream's last beat, between that
-  tuple's entry and the pair's exit, other than in the cycles that a bank conflict takes (below)
+   * - run length ``L``
+     - lane 0
+     - lane 1
+     - lane 2
+     - lane 3
+   * - 8
+     - 11
+     - 11
+     - 11
+     - 11
+   * - 12
+     - 12
+     - 12
+     - 12
+     - 12
+   * - 13
+     - 12
+     - 12
+     - 12
+     - 13
+   * - 16
+     - 13
+     - 13
+     - 13
+     - 13
+   * - 20
+     - 14
+     - 14
+     - 14
+     - 14
+   * - 24
+     - 15
+     - 15
+     - 15
+     - 15
+
+The figures come from ``make latency-lengths``, which runs the latency run with the bench's run depth set to
+each length from 8 to 24 and reads its eight RUN_DEPTH probe joins (the run from each first lane, alone and
+behind a 1 x ``L`` key, which gives the lane-0 figure). Even the smallest run buffer that the requirements
+accept, 16 entries, leaves a run of 16 tuples 13 cycles after its slot, so no depth in that range meets the
+bound. Meeting it would take pairs that leave before the run's end is seen, which the rule for runs longer
+than ``RUN_DEPTH`` forbids for any run that could still grow past it, or a run path with two stages fewer.
+``RUN_DEPTH`` stays at the planned 24.
+
+The bound holds when nothing stalls, which means all of the following for the join:
+
+- both sources offer a beat in every cycle of the join, and ``out_tready`` and ``exc_tready`` are high
 - no unmapped or error code
 
-Pairs due faster than the output carries them wait their turn, and only that wait is excused. A pair is due in
-the cycle in which its later tuple enters. Taken in output order, pair ``k`` of a join has an output slot
+The unit's own ``tready`` low is no stall, so a pair that waits behind a backlog in the unit is late. Pairs due
+faster than the output carries them wait their turn, and only that wait is allowed for. A pair is due in the
+cycle in which its later tuple enters. Taken in output order, pair ``k`` of a join has an output slot
 ``s(k)``, the earliest cycle at or after its due cycle that is later than ``s(k-4)`` and not before
 ``s(k-1)``, which is when an output that carries four pairs a cycle could send it. The bound then reads: every
 pair leaves at most 12 cycles after its slot. With four pairs or fewer due in each cycle the slot is the due
-cycle itself.
-Within a join, an excused pair counts as due no earlier than 12 cycles before its real exit, and the slots of
-the pairs behind it follow from that. A stall therefore lets the pairs queued behind it fall behind by the
-stall's own delay and no further. The bound does not cover the rate, because
-a unit that holds an input off delays the due cycles too. The rate of keys of one left and many right tuples,
-of back-to-back keys of many left tuples and one right tuple, and of their mix, is therefore a figure of its
-own: at least 3.9 pairs a cycle between the first and the last pair beat of a join, as for one-to-one keys.
+cycle itself. The bound does not cover the rate. The rate of keys of one left and many right tuples, of
+back-to-back keys of many left tuples and one right tuple, and of their mix, is a figure of its own: at least
+3.9 pairs a cycle between the first and the last pair beat of a join, as for one-to-one keys.
 The latency run holds its other long joins to the same figure: back-to-back 3 x 3 and 4 x 2 keys, alternating
-7 x 1 and 2 x 8 keys, 1 x 1, 1 x 1 and 5 x 2 keys repeated, 1 x 1 and 2 x 2 keys repeated (4.000, 4.000,
-3.988, 3.956 and 4.000 pairs a cycle at route-15), and groups of 1 x 2, 1 x 1, 2 x 1, three 1 x 1 keys and a
-right tuple without a partner, whose 2 x 1 key is carried from right lane 3 (3.972 on the RTL of route-15).
-Keys of L left tuples and one right tuple, for L from 2 to 8, back to back and between one-to-one keys, are
-held to the same 3.9 pairs a cycle in the run ``+test=slow_mixes``, and joins that alternate keys without left
-tuples with keys of several left and right tuples are held to the bound there and in the run ``+test=sweep``
-(design review rows W1 and W2). Over seeds 1 to 200 of the latency run (``make latency-seeds``), pairs leave
-13 cycles after their slot at 5 seeds, all in the mix of 1 x 1, 1 x n and n x 1 keys, where a run of 22 to 25
-tuples behind short runs has its record one cycle later than this budget allows, and in keys of 1 x 1, 1 x 1
-and 3 x 3 at full rate (design review rows X5 and X6).
-The committed latency run keeps seed 1.
+7 x 1 and 2 x 8 keys, 1 x 1, 1 x 1 and 5 x 2 keys repeated, 1 x 1 and 2 x 2 keys repeated, and groups of
+1 x 2, 1 x 1, 2 x 1, three 1 x 1 keys and a right tuple without a partner, whose 2 x 1 key is carried from
+right lane 3. Keys of L left tuples and one right tuple, for L from 2 to 8, back to back and between
+one-to-one keys, are held to the same 3.9 pairs a cycle and to the bound in the run ``+test=slow_mixes``, and
+joins that alternate keys without left tuples with keys of several left and right tuples are held to the
+bound there and in the run ``+test=sweep`` (design review rows W1 and W2).
 
-The second condition matters where the key ranges of the two streams advance at different rates. One stream
-then backs up in its queue, and a tuple that enters behind that backlog waits for up to five left beats or
-nine right beats ahead of it, at four tuples a cycle. The unit holds that input off while the backlog lasts.
-The other stream's backlog does not delay the later tuple, so it excuses nothing. Keys of many left tuples and
-one right tuple, for example, back up the right stream while the left tuples, which enter later, flow at full
-rate. The throughput run (one-to-one keys, both streams full) and the latency run (wide keys) meet all three
-conditions and report the largest latency over all pairs.
+Where the key ranges of the two streams advance at different rates, one stream backs up in its queue, and a
+tuple that enters behind that backlog waits for up to five left beats or nine right beats ahead of it, at four
+tuples a cycle. The unit holds that input off while the backlog lasts, and the pairs of the tuples behind it
+can then leave late. Over seeds 1 to 200 of the latency run and the directed drain joins
+(``make latency-seeds``), the late joins are these, besides the RUN_DEPTH probes at every seed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - join
+     - seeds with late pairs
+     - longest exit after the slot
+   * - mix of 1 x 1, 1 x n and n x 1 keys, n from 5 to 24
+     - 68
+     - 14
+   * - random keys of 0 to 3 left and 0 to 3 right tuples
+     - 7
+     - 14
+   * - random keys of 0 to 2 left and 1 to 6 right tuples
+     - 4
+     - 13
+   * - drain of 1 x 1, 1 x n and n x 1 keys (``+test=drains``)
+     -
+     - 13
+   * - drain of 1 x 1, 1 x 1 and 3 x 3 keys (``+test=drains``)
+     -
+     - 13
+
+``tests/latency_misses.txt`` lists every late join by seed with its figure, and ``make latency-seeds`` fails
+on a late join that the listing does not cover, on a figure above it, on a listed join that is no longer late
+and on any join below its rate. No join is below its rate at seeds 1 to 200, and the whole sweep
+(``make sweep``) has no late pair. The committed latency run keeps seed 1.
 
 A bank conflict delays the right stream without a stall. Each map bank reads one distinct code a cycle, so a
 right beat takes one extra cycle for each distinct code past the first in its most shared bank. Codes 3, 11, 4
@@ -1368,16 +1425,11 @@ beats therefore enter later and need no allowance. The bound counts the extra cy
   as entering, plus its own extra cycles.
 - The last tuple of the beat ahead waits for the conflicting beat as its lookahead, so it counts as entering
   later by the conflicting beat's extra cycles.
-- ``right_tready`` low from one cycle after a beat enters up to one cycle after the beat ahead of it counts as
-  entering belongs to the conflict and does not hold the stream off.
 
-A pair is then due when the later of its tuples counts as entering, and everything else stays as above. We do
-not let the conflict's own hold-off excuse pairs, because the first two rules already give its delay, and an
-excuse would take every pair of the right tuples in flight at that time out of the bound. A hold-off that
-outlasts those cycles comes from a backlog and excuses pairs as before. In the latency run, keys without right
-tuples leave gaps in the right codes, so a beat can hold two codes eight apart. Over seeds 1 to 200
-(``make latency-seeds``), joins with such a beat occur at 69 seeds, and on the present RTL all of them are
-timed with no pair later than 10 cycles after its slot.
+A pair is then due when the later of its tuples counts as entering, and everything else stays as above. In
+the latency run, keys without right tuples leave gaps in the right codes, so a beat can hold two codes eight
+apart. Over seeds 1 to 200 (``make latency-seeds``), joins with such a beat occur at 69 seeds, and on
+route-19's RTL all of them are timed with no pair later than 12 cycles after its slot.
 
 Queue depths
 ~~~~~~~~~~~~
@@ -1400,7 +1452,10 @@ cycle, does not reach the scheduler or the skid buffers.
 - Pairs flow from the match register through the pair select register, the record queue and the packer to
   the east output register, which has a skid register behind it. Each stage advances on a ready formed from registers, and
   ``out_tready`` feeds only the output register and its enable.
-- The exception queue holds 8 records behind its east output register.
+- The exception queue holds 8 records behind its east output register. A record is written one cycle after the
+  merge step that makes it, so the step has room while the registered count and the write in flight leave an
+  entry free, and every entry can fill. A configuration record is written at once, only in a cycle without a
+  merge write, and while two entries are free, which leaves one for a merge step in the same cycle.
 
 A right beat whose distinct codes share a bank takes extra cycles (section Pipeline and latency gives the
 count), and the scheduler holds the beat in its skid buffer until the last read is issued. The crossbar keeps

@@ -901,3 +901,60 @@ figures) gives the growth by unit:
 
 The unit figures move by up to 300 cells between runs with other thread counts, in units that did not
 change, so only the larger entries are read as the change's. Layout of route-17 is in ``route_17.rst``.
+
+Measure without the hold-off excuse
+-----------------------------------
+
+Up to release 1.3 the bench excused a pair when the ``tready`` of its later tuple's stream was low between
+that tuple's entry and the pair's exit, and counted it as due 12 cycles before its real exit. That ``tready``
+is the unit's own output, so the excuse hid the unit's own backlog (design review row Z1). The bench now times
+every pair from its slot with only the slot and bank-conflict rules. We ran it on route-19's RTL, which has
+release 1.3's merge and pair path unchanged.
+
+``+test=latency`` at seed 1 fails only on the eight RUN_DEPTH probe joins, each with pairs 15 cycles after
+their slot::
+
+    ERROR [latency] cycle 5759: join 42 pair 12 (left code 1045): out in cycle 5751, 15 cycles after its slot
+    (cycle 5736), tuples counted as entering in cycles 5736 and 5735
+
+Its random joins stay within 12 (30 joins, longest 12). ``+test=drains`` leaves 12 and 25 pairs 13 cycles after
+their slot in its second and third joins (with the excuse: 12 and 13 cycles). The whole sweep (``make sweep``,
+69,255 joins) has no late pair, longest 12. Every other run of the bench list passes.
+
+``make latency-seeds`` over seeds 1 to 200:
+
+.. list-table::
+   :header-rows: 1
+
+   * - join
+     - seeds late, with the excuse (release 1.3)
+     - seeds late, without it
+     - longest after the slot
+   * - the eight RUN_DEPTH probes
+     - 0
+     - 200
+     - 15
+   * - mix of 1 x 1, 1 x n and n x 1 keys
+     - 5
+     - 68
+     - 14
+   * - random 0-3 x 0-3 keys
+     - 0
+     - 7
+     - 14
+   * - random 0-2 x 1-6 keys
+     - 0
+     - 4
+     - 13
+
+No join is below its rate, and the 69 seeds with bank conflicts are all timed, longest 12 cycles.
+
+The probes' figure follows the run length. ``make latency-lengths`` runs the latency run with the bench's run
+depth set to each length, so that the probes carry runs of that length while the unit keeps its depth of 24.
+A run of ``L`` tuples whose first tuple is in lane ``j`` leaves its first pair ``9 + floor((L + j) / 4)``
+cycles after its slot (lane 0: 11 at 8 tuples, 12 at 12, 13 at 16, 14 at 20, 15 at 24). The run's first pair
+is due when its first left tuple enters, but a run longer than ``RUN_DEPTH`` gives no pair, so the pair waits
+until the run's end is seen. A run of 16 tuples, the smallest run buffer that the requirements accept, already
+gives 13 cycles, so no depth in the accepted range meets the bound, and we keep 24. The late joins are listed
+in ``tests/latency_misses.txt``, which ``make latency-seeds`` now holds the runs to, and in
+``signoff/pending``.
