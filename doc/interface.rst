@@ -93,7 +93,8 @@ All ports except the TAP pins are synchronous to the rising edge of ``clk``.
    * - ``tdo``
      - out
      - 1
-     - IEEE 1149.1 data out, changes on the falling edge of ``tck``
+     - IEEE 1149.1 data out, changes on the falling edge of ``tck``, low outside Shift-IR and Shift-DR (there
+       is no TDO enable)
    * - ``trst_n``
      - in
      - 1
@@ -122,7 +123,8 @@ Tuples, beats and pairs
 A tuple is 80 bits: the dictionary code in bits 31:0 and the row ID in bits 79:32. Lane ``i`` of a beat is
 ``tdata[80*i+79 : 80*i]``. The tuple-valid mask ``tuser[3:0]`` is ``4'b1111`` on every beat except a beat with
 ``tlast``, whose mask is ``4'b0001``, ``4'b0011``, ``4'b0111``, ``4'b1111`` or ``4'b0000`` (an empty last beat).
-Other masks are a source error, and the unit's behaviour after one is undefined.
+Other masks are a source error, and the unit's behaviour after one is undefined. A lane outside the mask
+carries no tuple. It is never looked up, reported or counted in a bank conflict.
 
 Codes of each stream must be in the order of that stream's dictionary, which is ascending order of the code
 value on the left. On the right the order is that of the mapped keys below. The unit does not check the order.
@@ -207,12 +209,12 @@ An unmapped right value lies after left code ``TAIL_BASE - 1`` and before left c
 - otherwise the 128-bit prefix of the right value (right tail slot from the entry) is compared with that of the
   left value (left tail slot ``c - TAIL_BASE``) as unsigned numbers. A smaller or larger prefix orders the two.
 
-An unmapped right tuple never forms a pair. When it meets a left value with an equal prefix, it is reported
-(record ``PREFIX_TIE``, with that left code) and dropped. The reported left code is the first left code, at
-or after the merge's position in the left stream, whose prefix ties. Left codes already passed by the merge
-(because a smaller right value lay between them and this one) are not compared again. The host must compare the full strings itself, for that code and
-for every following left code of the join with the same 16-byte prefix, since a later code can be the true
-match. Each comparison with a left value inside the tail window takes three cycles.
+An unmapped right tuple never forms a pair. When it meets a left value with an equal prefix, it is reported (record
+``PREFIX_TIE``, with that left code) and dropped. The reported left code is the first left code, at or after the
+merge's position in the left stream, whose prefix ties. Left codes already passed by the merge (because a smaller
+right value lay between them and this one) are not compared again. The host must compare the full strings itself,
+for that code and for every following left code of the join with the same 16-byte prefix, since a later code can be
+the true match. Each comparison with a left value inside the tail window takes three cycles.
 
 Prefixes are 16 bytes, with the first byte of the string in bits 127:120 and shorter strings padded with zero
 bytes.
@@ -236,10 +238,10 @@ Joins
 Configuration
 -------------
 
-Configuration beats travel on the left stream with ``left_tuser[4]`` high, and are accepted only while no join
-is open. ``left_tuser[3:0]`` is ignored on them. A configuration packet is a sequence of configuration beats
-whose last beat carries ``left_tlast``. Accepting that beat marks the configuration as loaded (below), and it
-has no other effect on join state. Bits 3:0 of a beat are its opcode:
+Configuration beats travel on the left stream with ``left_tuser[4]`` high, and are accepted only while no join is
+open. ``left_tuser[3:0]`` is ignored on them. A configuration packet is a sequence of configuration beats whose
+last beat carries ``left_tlast``, and it must end before the next data beat. Accepting its last beat marks the
+configuration as loaded (below), and has no other effect on join state. Bits 3:0 of a beat are its opcode:
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +263,8 @@ has no other effect on join state. Bits 3:0 of a beat are its opcode:
 
 One ``MAP_WRITE`` writes the right codes ``8*row + b`` of every bank ``b`` in the mask. One ``TAIL_WRITE``
 writes slots ``2p`` and ``2p+1`` of one side, as the mask selects. Another opcode, or a register address that
-is not in the table below, is dropped and reported (record ``BAD_CONFIG``).
+is not in the table below, is dropped and reported (record ``BAD_CONFIG``). Bits that an opcode does not
+define, and the entries of banks or slots outside the mask, are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -348,18 +351,19 @@ Each record is one beat with ``exc_tlast`` high. Fields that a type does not use
 
 Records come from two sources. The configuration decoder gives ``MISPLACED_CONFIG``, ``BAD_CONFIG`` and
 ``NO_CONFIG`` in left-stream order. The merge gives the others in the order in which it handles keys, which is
-ascending, with a ``RUN_OVERFLOW`` record ahead of the ``OVERFLOW_TUPLE`` records of its key. The order between
-the two sources is free. Every erroneous right tuple of a join is reported, also after the left stream has
-ended. A join without a loaded configuration gives only the decoder's records. The exception queue holds 8
-records behind the ``exc`` output register, which holds a ninth.
+ascending, with a ``RUN_OVERFLOW`` record ahead of the ``OVERFLOW_TUPLE`` records of its key. ``OUT_OF_RANGE`` and
+``INVALID_ENTRY`` records, and a ``PREFIX_TIE`` against the ``RUN_OVERFLOW`` of its own left code, take a free
+place among the merge's records. The order between the two sources is free. Every erroneous right tuple of a join
+is reported, also after the left stream has ended. A join without a loaded configuration gives only the decoder's
+records. The exception queue holds 8 records behind the ``exc`` output register, which holds a ninth.
 
 Throughput and latency
 ----------------------
 
 With both streams full, ``out_tready`` high, no bank conflict, no unmapped code and one-to-one keys, the unit
-sustains four pairs a cycle (at least 3.9 over 2,000 beats a side). The rate of a join is its pairs over the
-cycles from the acceptance of its first left data beat to that of its ``out_tlast`` beat, and over several joins
-the sums of both. A join of one-to-one mapped codes holds at most 512 beats a side, since the map holds 2,048
+sustains four pairs a cycle (at least 3.9 over 2,000 beats a side). The rate of a join is its pairs over the cycles
+from the acceptance of its first left data beat to that of its ``out_tlast`` beat, both counted, and over several
+joins the sums of both. A join of one-to-one mapped codes holds at most 512 beats a side, since the map holds 2,048
 codes.
 
 A pair of mapped codes is due in the cycle in which the later of its two tuples enters. Taken in output
@@ -426,6 +430,7 @@ Resets
   sends its configuration packet again.
 - ``rst_n`` alone during a march aborts it, and the memories return to the datapath. If invoke is still set when
   the reset ends, a new march starts.
+- ``trst_n`` is low at power-up, since the TAP has no power-on reset.
 - ``trst_n`` alone clears invoke. The ``clk`` side sees invoke fall within three ``clk`` cycles, aborts a running
   march, and clears done and fail. The datapath is not reset, so an open join goes on.
 - ``trst_n`` low or five ``tck`` cycles with ``tms`` high put the TAP in Test-Logic-Reset, which clears the
@@ -449,7 +454,7 @@ IDCODE register, so Test-Logic-Reset selects BYPASS. Data registers shift in lea
      - 1 bit
    * - ``MBIST_CTRL``
      - ``4'b0010``
-     - 4-bit BIST control register, captures its own value, written on Update-DR
+     - 4-bit BIST control register, captures its own value, written on the falling edge of ``tck`` in Update-DR
    * - ``MBIST_STATUS``
      - ``4'b0011``
      - 32-bit BIST status, captured on Capture-DR, read only
@@ -478,6 +483,9 @@ BIST control register:
        values. Fail is then a pulse of one ``clk`` cycle that a status capture seldom sees, so under bitmap the
        fail map and the fail fields are read at done
 
+Retention and bitmap must keep the values written with invoke until invoke is cleared, so release is the only
+bit that changes during a march.
+
 BIST status register (captured in ``tck`` after two-flop synchronizers). The first-fail fields are held stable
 from the failure on, and every field is stable once done is set. During a march the fail map can still gain
 bits, so a capture taken then may mix an older and a newer map. Read the fail fields at done.
@@ -488,7 +496,8 @@ bits, so a capture taken then may mix an older and a newer map. Read the fail fi
    * - bits
      - field
    * - 0
-     - pending: invoke is set and the march waits for the open join to close
+     - pending: invoke is set and the march has not started, for four ``clk`` cycles after invoke is seen and
+       while an open join waits to close
    * - 1
      - running
    * - 2
@@ -496,7 +505,7 @@ bits, so a capture taken then may mix an older and a newer map. Read the fail fi
    * - 3
      - fail: sticky, set by any miscompare (under bitmap, the latest compare)
    * - 4
-     - hold: the march is paused for retention
+     - hold: the march is paused for retention. Running stays set
    * - 16:5
      - fail map, one sticky bit per memory
    * - 20:17
@@ -533,13 +542,17 @@ Requests that meet
    * - configuration beat and right lookup
      - cannot meet: right beats are held off until a join opens, and configuration beats are dropped inside a join
    * - BIST invoke and an open join
-     - the march waits until the join closes (status pending)
+     - the march waits until the join closes (status pending). ``left_tready`` is low within four ``clk``
+       cycles of the falling ``tck`` edge in the Update-DR that sets invoke. A first data beat accepted before
+       then opens its join, and the march waits for it. A later one waits for the march, whose start clears the
+       configuration-loaded flag. A ``trst_n`` in those cycles, or while the march is pending, can still let
+       the march start, and then aborts it, which leaves the map and tails unknown and the flag clear
    * - BIST invoke and a configuration packet in progress
      - the march starts at once, the packet's remaining beats wait, and the configuration-loaded flag is cleared
    * - BIST march and either input stream
      - both ``tready`` outputs are low until invoke is cleared
    * - ``rst_n`` and a march
-     - the march aborts, and restarts after the reset if invoke is still set
+     - the march (running, paused or done) aborts, and restarts after the reset if invoke is still set
    * - ``trst_n`` and a march
      - invoke clears and the march aborts
    * - pair stream and exception channel

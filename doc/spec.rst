@@ -1874,10 +1874,9 @@ Each exception has its reason written beside it in the constraints.
 - ``clk`` and ``tck`` are not timed against each other. Each crossing between them is bounded by one ``clk``
   period with no hold check, because it ends in a two-flop synchronizer or in data that the synchronized
   done or fail qualifies.
-- ``rst_n`` keeps its port budget. Its assertion path through the synchronizer's clear is bounded by one
+- ``rst_n`` has no input budget. Its assertion path through the synchronizer's clear is bounded by one
   ``clk`` period with no hold check, because the assertion is asynchronous by design. The same bound covers
   its path to the two ``tready`` outputs.
 - ``trst_n`` keeps its TAP budget, and its path through the clears of the TAP registers is bounded by one
   ``tck`` period with no hold check, for the same reason.
-- The select held in the mbist mode is an internal register. The bench asserts that it stays on the BIST side
-  for the whole march and on the datapath side while a join is open.
+- The select held in the mbist mode is an internal register.
