@@ -1,26 +1,25 @@
 Merge-join unit: integration notes
 ==================================
 
-``merge_join`` is handed to chip integration as a hard block of 180.31 x 216.00 um (core 175.99 x 211.68 um)
+``merge_join`` is handed to chip integration as a hard block of 179.71 x 216.00 um (core 175.39 x 211.68 um)
 in ASAP7, with its 12 SRAM macros inside. Signal pins stand on the west, east and south edges, and both
 supplies are pins on M9 over the whole block, where the bumps land. The accelerator places 16 copies, and every
 copy takes the same views.
 
-Every figure below names the run it comes from. Route-18 is the layout for release 1.3. It was built with the
-RTL of commit 32a003b, whose queue entries store no derived fields (the left queue keeps each tuple's code and
-row ID, and the right queue drops the tail slot and keeps one out-of-range flag in place of the record type),
-and with the flow of commit a6bfa1b, which puts a buffer back in front of any pin that an input port reaches
-after repair and sets the scan chain limit to 1,090. It was signed off whole from a clean clone of commit
-5b0cd64, which rebuilds the same netlist and layout. That run ended in SIGNOFF OPEN with every check passed
-but the project's area-recovery goal of 38,500 um2, which stays listed (below). Its timing, electrical, power
-and IR figures come from sign-off's checks on the final database, and the rest from the project's own checks
-on its final netlist and views. A figure of an
-older run is given only for comparison, with its run, and the runs table lists every run.
+Every figure below names the run it comes from. Route-19 is the layout for release 1.4. It was built with the
+RTL of commit 6d57ee8, in which every exception queue entry can fill and the TAP latches its instruction and
+BIST control registers on the falling ``tck`` edge, and with route-18's flow. It was signed off whole from a
+clean clone of commit 60e838e, which rebuilds the same netlist and layout. Every physical check of that run
+passed. The function checks that run the latency run, which misses the 12-cycle pair latency (below), and the
+project's area-recovery goal of 38,500 um2 stay listed as open. Its timing, electrical, power and IR figures
+come from sign-off's checks on the final database, and the rest from the project's own checks on its final
+netlist and views. A figure of an older run is given only for comparison, with its run, and the runs table
+lists every run.
 
 Outline and pins
 ----------------
 
-The pins below were read from route-18's routed DEF. Positions are pin centres in um from the die's lower
+The pins below were read from route-19's routed DEF. Positions are pin centres in um from the die's lower
 left corner, along the edge (y on the west and east edges, x on the south edge). The north edge carries no
 pin.
 
@@ -38,68 +37,68 @@ pin.
      - west
      - M4
      - 189
-     - 108.012 to 140.364
+     - 108.012 to 136.236
      - in
    * - left stream
      - west
      - M6
      - 139
-     - 108.048 to 140.304
+     - 108.048 to 136.208
      - in, ``left_tready`` out
    * - right stream
      - west
      - M4
-     - 195
-     - 42.636 to 99.852
+     - 191
+     - 45.036 to 100.620
      - in, ``right_tready`` out
    * - right stream
      - west
      - M6
-     - 132
-     - 42.640 to 99.856
+     - 136
+     - 45.072 to 100.624
      - in
    * - pair stream
      - east
      - M4
-     - 312
-     - 64.332 to 129.516
+     - 316
+     - 54.060 to 129.516
      - out
    * - pair stream
      - east
      - M6
-     - 207
-     - 64.272 to 129.552
+     - 203
+     - 54.032 to 129.552
      - out, ``out_tready`` in
    * - exception channel
      - east
      - M4
-     - 77
+     - 75
      - 140.460 to 149.580
      - out, ``exc_tready`` in
    * - exception channel
      - east
      - M6
-     - 54
+     - 56
      - 140.432 to 149.520
      - out
    * - clock and reset
      - south
      - M5
      - 2
-     - 150.828 to 151.212
+     - 150.348 to 151.116
      - in
    * - TAP
      - south
      - M5
      - 5
-     - 151.116 to 154.380
+     - 150.444 to 150.924
      - in, ``tdo`` out
    * - scan
      - south
      - M5
      - 34
-     - 150.924 to 176.172
-     - ``scan_out`` at 155.916 to 157.836, ``scan_in`` at 151.308 to 176.172
+     - 150.732 to 162.540
+     - ``scan_out`` at 160.620 to 162.540, ``scan_in`` at 151.212 to 152.652
    * - ``VDD``, ``VSS``
      - whole block
      - M9
@@ -108,7 +107,7 @@ pin.
      - supply
 
 That is 1,346 signal pins and two supply pins. The single pins of the south edge stand east of the map-bank
-row, from x 150.8 to 154.4 um, with the first scan inputs among them:
+row, from x 150.3 to 151.2 um, with the first scan inputs beside them:
 
 .. list-table::
    :header-rows: 1
@@ -116,31 +115,31 @@ row, from x 150.8 to 154.4 um, with the first scan inputs among them:
    * - pin
      - x (um)
    * - ``rst_n``
-     - 150.828
-   * - ``scan_en``
-     - 150.924
-   * - ``test_mode``
-     - 151.020
+     - 150.348
    * - ``tck``
-     - 151.116
-   * - ``clk``
-     - 151.212
-   * - ``trst_n``
-     - 152.076
+     - 150.444
    * - ``tdi``
-     - 153.036
-   * - ``tms``
-     - 153.900
+     - 150.540
    * - ``tdo``
-     - 154.380
+     - 150.636
+   * - ``test_mode``
+     - 150.732
+   * - ``tms``
+     - 150.828
+   * - ``trst_n``
+     - 150.924
+   * - ``scan_en``
+     - 151.020
+   * - ``clk``
+     - 151.116
 
 - Pin shapes touch the die edge. They are 0.084 x 0.024 um on M4, 0.069 x 0.032 um on M6 and 0.024 x 0.084 um
   on M5.
-- The pin regions keep 4 um clear of every corner. The south pins may only lie east of the map-bank row, from
-  1 um past the last bank's edge (x 150.76) to 4 um short of the south-east corner (x 176.31). Within those
-  regions the pins were placed where their logic sits, so the west and exception bands above are narrower than
-  their regions. The south pins span their whole region, and the pair stream's band runs from 10.3 um above the
-  bottom of its region (y 54.0 to 129.6) to its top.
+- The pin regions keep 4 um clear of every corner. The south pins may only lie east of the map-bank row, from 1 um
+  past the last bank's edge (x 150.28) to 4 um short of the south-east corner (x 175.71). Within those regions the
+  pins were placed where their logic sits, so the west and exception bands above are narrower than their regions.
+  The south pins take the west half of their region (x 150.3 to 162.6), and the pair stream's band runs from 10.3
+  um above the bottom of its region (y 54.0 to 129.6) to its top.
 - Inside the block each SRAM has a placement keep-out of 1.0 um in x and 1.08 um in y, which the floorplan
   check holds.
 - The abstract blocks M1 to M8 and the implant layers over the whole outline. M8 holds the block's straps.
@@ -232,7 +231,7 @@ M9. Sign-off holds the block to the whole 3% (2.4% at the virus's own power, the
 section Power and IR), so that limit alone leaves the top nothing. We therefore give the top what the block
 does not use.
 
-Sign-off of route-18's power and IR, with the feed points written for its die, gives these static drops:
+Sign-off of route-19's power and IR, with the feed points of its die, gives these static drops:
 
 .. list-table::
    :header-rows: 1
@@ -242,24 +241,24 @@ Sign-off of route-18's power and IR, with the feed points written for its die, g
      - at 1.25 times
      - worst point (x, y in um)
    * - VDD
-     - 4.40 mV, 0.70%
-     - 5.50 mV, 0.87%
-     - 173.23, 148.77, in the strip between tail store 3 and the east edge, 1.1 um from the macro, at an end
-       tap and an inverter on the way to ``out_tdata[24]``
+     - 4.37 mV, 0.69%
+     - 5.46 mV, 0.87%
+     - 172.83, 130.41, in the strip between tail store 3 and the east edge, 1.3 um from the macro, 44.7 um
+       from the nearest VDD bump
    * - VSS
-     - 4.06 mV, 0.64%
-     - 5.08 mV, 0.81%
-     - 173.23, 148.50, in the same strip one row lower, at an end tap and an inverter of the prefix
-       compare
+     - 3.96 mV, 0.63%
+     - 4.94 mV, 0.78%
+     - 172.64, 153.90, in the same strip, 1.1 um from the macro, at an end tap, 29.0 um from the nearest VSS
+       bump
 
-On route-18 the block's share is therefore 0.87% per rail at 1.25 times the virus power, the worse of VDD and
+On route-19 the block's share is therefore 0.87% per rail at 1.25 times the virus power, the worse of VDD and
 VSS. The top may spend the rest of the 3%, that is 2.13%, on its own drop to the block's M9.
 
 The power behind these drops counts the specified 1.5 mW per map bank and 3.0 mW per tail store, 24 mW in
 all, in place of the figures in the macros' own views. Route-8 drew 33.4 mW at SS under the virus, 24.15 mW of
 it in the macros.
 
-Route-18 draws 36.12 mW at SS under the virus, 24.17 mW of it in the macros and 2.57 mW in the clock network.
+Route-19 draws 35.53 mW at SS under the virus, 24.16 mW of it in the macros and 2.42 mW in the clock network.
 
 Clocks and port timing
 ----------------------
@@ -326,11 +325,11 @@ The 530 and 590 ps budgets count from the block's mean clock arrival at its regi
 the ``clk`` pin. The mode constraints name a register clock pin near that mean as the reference of every
 port delay. A top register that talks to the block must therefore see its clock edge about when the block's
 registers do, so the top delivers ``clk`` to the block's pin earlier by the block's insertion delay (about
-287 to 342 ps at SS on route-18, early to late, from the table below). The timing models time every port from
+269 to 320 ps at SS on route-19, early to late, from the table below). The timing models time every port from
 the edge at the ``clk`` pin with the block's tree inside their arcs, so a top that times with them needs no
 correction by hand.
 
-The block's insertion delay, from the ``clk`` pin with the assumed driver to the sinks, on route-18's
+The block's insertion delay, from the ``clk`` pin with the assumed driver to the sinks, on route-19's
 extracted layout (the project's skew check, early with the 0.95 derate and late with 1.05):
 
 .. list-table::
@@ -343,23 +342,23 @@ extracted layout (the project's skew check, early with the 0.95 derate and late 
      - SRAM clock pins, early and late
      - skew, early and late
    * - SS
-     - 280.2 to 312.4 ps
-     - 324.1 to 363.8 ps
-     - 287.4 to 294.4, 334.4 to 341.7 ps
-     - 281.2 to 307.7, 323.6 to 352.3 ps
-     - 32.1, 40.2 ps
+     - 260.2 to 299.5 ps
+     - 305.2 to 348.1 ps
+     - 268.5 to 274.8, 312.6 to 319.6 ps
+     - 263.6 to 293.5, 304.2 to 335.8 ps
+     - 39.3, 43.9 ps
    * - FF
-     - 162.6 to 184.5 ps
-     - 188.1 to 214.2 ps
-     - 169.5 to 174.0, 196.0 to 200.8 ps
-     - 166.0 to 182.8, 189.9 to 210.0 ps
-     - 21.9, 26.2 ps
+     - 157.0 to 176.9 ps
+     - 180.6 to 204.6 ps
+     - 162.2 to 165.5, 187.2 to 191.1 ps
+     - 155.8 to 176.1, 178.9 to 199.1 ps
+     - 21.1, 25.7 ps
 
 The check counts 17,217 ``clk`` sinks, 12 of them SRAM clock pins, against the 80 ps skew limit. It does
-not measure ``tck``. The clock-tree stage of route-18, before routing and with estimated wires, reported
-``tck`` latencies of 126.2 to 150.6 ps at SS and 73.7 to 88.8 ps at FF, from the earliest early to the latest
-late arrival. As on route-17, the tree builder gave the 118 ``tck`` sinks four buffer levels, and the latency
-at SS is about 8 ps more than route-17's 118.4 to 141.5 ps.
+not measure ``tck``. The clock-tree stage of route-19, before routing and with estimated wires, reported
+``tck`` latencies of 145.3 to 179.0 ps at SS and 85.4 to 103.7 ps at FF, from the earliest early to the latest
+late arrival, the falling-edge instruction and control registers included. The tree builder gave the 118
+``tck`` sinks 15 buffers, five to six levels deep.
 
 Resets
 ------
@@ -382,7 +381,7 @@ The reset lengths and behaviour are those of the interface specification, sectio
    * - ``trst_n``
      - ``tck``
      - 1 ``tck`` cycle (20 ns)
-     - asynchronous
+     - asynchronous, low at power-up
      - ``tms`` must be high while ``trst_n`` rises
 
 - ``rst_n`` clears every ``clk`` register and keeps the map and tail contents, unless a march was running.
@@ -398,13 +397,13 @@ Scan
 
 Every ``clk`` register except the two reset synchronizer flops is a scan flop, on 16 chains from ``scan_in[i]``
 to ``scan_out[i]``. The ``tck`` registers of the TAP are not scanned and are tested through the TAP. The
-floorplan check on route-18's placed layout counted 17,203 flops on chains, 1,063 to 1,076 a chain, against a
+floorplan check on route-19's placed layout counted 17,203 flops on chains, 1,063 to 1,076 a chain, against a
 limit of 1,090. The chains are stitched by placement, so their order changes with each layout, and the final
 netlist is the reference for pattern generation.
 
 The ``SDFHx1`` scan flops have only an inverted output, so data inverts at every flop along a chain. The
 polarity from ``scan_in`` to ``scan_out`` follows from the count of flops and inverters in each chain. The scan
-check traced route-18's final netlist as follows:
+check traced route-19's final netlist as follows:
 
 .. list-table::
    :header-rows: 1
@@ -430,7 +429,7 @@ the netlist, and a chain passes when the simulated delay and polarity equal the 
 within the limit. Every scan flop must be on a chain. Sign-off does not run this check, and ``make signoff``
 runs it ahead of the sign-off command.
 
-On route-18 the scan check passed through all 16 chains (``SCAN SHIFT PASS: 16 chains``), and the four-state
+On route-19 the scan check passed through all 16 chains (``SCAN SHIFT PASS: 16 chains``), and the four-state
 reset check on the same netlist (``make reset-xcheck``) left no control output unknown after either reset
 (``RESET XCHECK PASS``).
 
@@ -514,14 +513,14 @@ through the TAP. Timing of the march is left to sign-off's timing in the ``mbist
 behavioural models. Sign-off's own gate-level simulation also runs the testbench's BIST test on the final
 netlist.
 
-On route-18 both final-netlist runs passed: with good memories the sequence read done and pass, and with
+On route-19 both final-netlist runs passed: with good memories the sequence read done and pass, and with
 map bank 6, address 181, bit 19 stuck at 0 it read status ``0x56AC080C`` (done, fail, memory 6, address 181,
 element 2), as the sequence generated for that fault expects.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from route-18's final database, its extraction and its GDS, into
+``make views`` builds every view from route-19's final database, its extraction and its GDS, into
 ``build/views``, and then reads them back as a top would.
 
 .. list-table::
@@ -542,7 +541,7 @@ Hand-off views
        chains and the 12 SRAM instances.
    * - abstract
      - ``merge_join.lef``
-     - The final database. Outline 180.31 x 216.00 um, the signal pins of the table above, ``VDD`` and ``VSS``
+     - The final database. Outline 179.71 x 216.00 um, the signal pins of the table above, ``VDD`` and ``VSS``
        on M9, and obstructions on M1 to M8 and the implant layers over the whole block.
    * - timing models
      - ``merge_join_SS.lib``, ``merge_join_FF.lib``
@@ -565,11 +564,11 @@ corner. A top that times the ``shift`` or ``mbist`` mode through the block uses 
 that mode's constraints, since the models cover the functional mode alone. The kit's SRAM views are typical
 only, so the macro timing in every view, and the macro power behind the IR figures, are estimates.
 
-On route-18 the views read-back passed: 30 ports (1,346 bits) agree in the netlist, the abstract, the GDS
-and both models, and in 96 comparisons the models' port timing is within 1.3 ps of the block's own at SS and
-FF (margin 5 ps). The fast model gives ``out_tvalid`` 298.3 to 346.3 ps after the ``clk`` edge at the pin,
-and the slow model 569.2 to 667.2 ps. On copies of route-18's views the read-back failed with the pin
-``exc_tlast`` taken out of the abstract (the missing port), and with the slow model copied in as the fast one
+On route-19 the views read-back passed: 30 ports (1,346 bits) agree in the netlist, the abstract, the GDS and both
+models, the 1,348 pin shapes equal the GDS's, and in 96 comparisons the models' port timing is within 1.0 ps of the
+block's own at SS and FF (margin 5 ps). The fast model gives ``out_tvalid`` 274.0 to 315.5 ps after the ``clk``
+edge at the pin, and the slow model 507.1 to 603.1 ps. On copies of route-18's views the read-back failed with the
+pin ``exc_tlast`` taken out of the abstract (the missing port), and with the slow model copied in as the fast one
 (47 failures, among them ``out_tvalid`` at 569.2 to 667.2 ps against the block's 298.2 to 345.8 ps at FF).
 
 What was not checked
@@ -580,9 +579,9 @@ What was not checked
   No device is extracted and nothing is compared at transistor level. The SRAMs are black boxes, traced to
   their pins alone.
 
-- DRC runs the flow's KLayout deck on a sample of windows (84 of 418 in route-18's whole sign-off), and markers
-  of rules that stock blocks also break are counted, not judged (75,509 in 17 rules on route-18, 73,662 in 16
-  on route-17). ASAP7 has no antenna rules, so no antenna check applies.
+- DRC runs the flow's KLayout deck on a sample of windows (80 of 396 in route-19's whole sign-off), and markers
+  of rules that stock blocks also break are counted, not judged (69,705 in 16 rules on route-19, 75,509 in 17
+  on route-18). ASAP7 has no antenna rules, so no antenna check applies.
 - SRAM timing rests on typical-only views derated by 10% at SS and FF, so the macro paths and the hold at the
   SRAM inputs are estimates.
 - Macro power is the specified 1.5 and 3.0 mW, not a figure of the macros. Power and IR are therefore
@@ -597,12 +596,13 @@ What was not checked
   functional mode covers it.
 - The netlist simulations of scan and BIST run without timing. No simulation with back-annotated delays was
   made.
-- The die of route-18 is 180.3 x 216.0 um (38,947 um2). It meets the specification's goal of 39,700 um2
+- The die of route-19 is 179.7 x 216.0 um (38,818 um2). It meets the specification's goal of 39,700 um2
   but misses sign-off's area-recovery goal of 38,500 um2, which stays listed as open in ``signoff/pending``.
-- The 12-cycle pair latency holds in the sign-off's runs, in the slow mixes and in the sweep of keys without left
-  tuples, but not in every random mix of small keys. Over seeds 1 to 200 of the latency run
-  (``make latency-seeds``), pairs leave 13 cycles after their output slot at 5 seeds, all in the mix of 1 x 1,
-  1 x n and n x 1 keys, and in the directed join of 1 x 1, 1 x 1 and 3 x 3 keys 3 pairs leave 13 cycles after
-  their slot. Both stay listed as open in ``signoff/pending``. A host that sends such mixes must allow one more
-  cycle of pair latency.
+- The 12-cycle pair latency is missed (interface specification, section Throughput and latency). A run of
+  ``L`` left tuples and one right tuple whose first tuple is in lane ``j`` leaves its first pair
+  ``9 + floor((L + j) / 4)`` cycles after its slot, up to 15 cycles for a run of 24, and where the unit holds
+  one stream off while the other's backlog drains, pairs leave up to 14 cycles after their slot (the mix of
+  1 x 1, 1 x n and n x 1 keys and random mixes of small keys, 77 of seeds 1 to 200 of the latency run). These
+  stand open in ``signoff/pending``, with sign-off's mutant and coverage checks, which cannot run while the
+  latency run fails. A host must allow up to 15 cycles of pair latency.
 - Nothing has been made in silicon.
