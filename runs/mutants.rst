@@ -1,6 +1,24 @@
 Mutant survivors: tests and proofs
 ==================================
 
+Route-19's RTL
+--------------
+
+With the testbench that times pairs without the hold-off excuse, the latency run fails on the RTL (its
+RUN_DEPTH probes, a listed miss). Sign-off's mutant and coverage checks need every run to pass with no mutant
+on, so the whole sign-off of route-19 (a clean clone of commit 60e838e) ended both with an error before any
+mutant was drawn::
+
+    ERROR mutants      0 of 1 items passed, 1316 s
+            error run: with no mutant on, run test=latency of merge_join_tb does not pass on the RTL as Yosys
+            reads it: BENCH FAIL, ...
+
+Both checks now stand in ``signoff/pending``. No mutant or coverage figure covers route-19's changes to the
+exception queue's room and the TAP's update edge. Those are covered by the bench's new joins in
+``+test=cases`` and ``+test=mbist``, which fail on release 1.3's RTL and pass on route-19's, on its synthesized
+and on its final netlist. The project's own mutant proofs (``make signoff`` runs them ahead of sign-off) passed
+on route-19's RTL with their negative cases failing as intended. The figures below are route-18's.
+
 Route-18's RTL
 --------------
 

@@ -229,3 +229,14 @@ Cells count every instance but the macros and fill, taps and port buffers includ
      - 56.9%
      - 83,629
      - ``route_18.rst``
+   * - route-19
+     - commit 6d57ee8, exception queue room and TAP falling-edge registers (commit 60e838e in the whole sign-off)
+     - GDS, whole sign-off and release run
+     - +39.7 (sign-off), +25.1 (flow)
+     - 0
+     - +7.8 (sign-off), +9.8 (flow)
+     - 2
+     - 0
+     - 56.6%
+     - 78,877
+     - ``route_19.rst``
