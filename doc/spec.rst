@@ -94,16 +94,14 @@ the run is complete, and no further entries are written once it has ``RUN_DEPTH`
 record queue (below) holds its entries longer, so collection can pause for ring room. That costs rate, never a
 pair, and the latency run measures no loss from it.
 
-``RUN_DEPTH`` is 24, the planned depth, and it is set by the latency budget in section Pipeline and latency.
-Runs of up to 25 tuples leave their first pair within the bound in every alignment, and runs of 26 or more
-can leave it a cycle late. Of 22 to 25, which all reach the bound exactly in their worst alignment, we take
-24, because the ring rule (the depth plus 20) then gives a whole number of four-lane groups, 44, where 25 would
-need 48 entries for one more tuple. The latency run measures each alignment (``RUN_DEPTH`` x 1 runs starting in
-each lane, with the view two tuples behind, alone and behind a 1 x ``RUN_DEPTH`` key): it passed at 24 and 25
-and missed at 26 and 28 (14 and 16 cycles after the slot). With the record queue the netlist is above the
+``RUN_DEPTH`` is 24, the planned depth. A run's first pair waits for the run's end, so longer runs leave it
+later: timed from the slot, a run of 16 tuples leaves it 13 cycles after and a run of 24 leaves it 15 cycles
+after (section Pipeline and latency). No depth that the requirements accept (16 to 28) meets the bound for its
+longest runs, so the latency does not choose among them. We keep 24, because the ring rule (the depth plus 20)
+then gives a whole number of four-lane groups, 44. With the record queue the netlist is above the
 requirements' estimate of 47,000 cells at any depth, so the count does not argue for the top of the range.
-The planned size is corrected accordingly. The block is about 63,000 cells at synthesis and 77,000 after
-layout (route-18 has 62,646 and 76,844, not counting its 6,785 taps).
+The planned size is corrected accordingly. The block is about 60,000 cells at synthesis and 72,000 after
+layout (route-19 has 59,750 and 72,092, not counting its 6,785 taps).
 
 Four rules keep wide and mixed keys at four pairs a cycle. The run record "Wide-key latency attempts"
 gives each one's figures alone and together.
@@ -1516,17 +1514,17 @@ Core size
 
    * - item
      - value
-   * - standard cells with scan, as the floorplan counts them (route-18)
-     - 11,161 um2
+   * - standard cells with scan, as the floorplan counts them (route-19)
+     - 11,031 um2
    * - macros (8 x 375.1 + 4 x 1,404.5)
      - 8,618 um2
    * - core, 1.2 tall to 1 wide, at 53% utilization
-     - 176.0 um wide, 211.7 um tall (37,254 um2, 53.1%)
+     - 175.4 um wide, 211.7 um tall (37,127 um2, 52.9%)
    * - die, with a margin of 2.16 um
-     - 180.3 x 216.0 um (38,947 um2)
+     - 179.7 x 216.0 um (38,818 um2)
 
 The specification's die-area goal is 39,700 um2, the 53% outline of route-17's netlist (39,689 um2), and
-route-18 meets it. Sign-off also holds an area-recovery goal of 38,500 um2, which route-18's 38,947 um2
+route-19 meets it. Sign-off also holds an area-recovery goal of 38,500 um2, which route-19's 38,818 um2
 misses. Meeting it would need at most 10,886 um2 of cells at the floorplan, and the run record "Area recovery"
 gives the attempts and what limits each. The specification's goal has followed the netlist since route-14's
 35,200 um2, as the record queue and the later latency attempts added cells.
@@ -1536,7 +1534,7 @@ Macro rows
 
 The data flow runs west to east, with the map lookup at the bottom and the tails at the top. The
 floorplan script places the rows from the core's edges, so the coordinates follow the die. Those below are
-route-18's, read from its final DEF.
+route-19's, read from its final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -1547,15 +1545,15 @@ route-18's, read from its final DEF.
      - y (um)
      - arrangement
    * - map banks 0 to 7, south edge
-     - 44.7 to 149.8
+     - 44.2 to 149.3
      - 2.2 to 44.2
      - four facing pairs, 25.85 um each
    * - compare band
-     - 0 to 180.3
+     - 0 to 179.7
      - 44.2 to 129.8
      - windows, merge core, prefix compare
    * - tail stores, north edge
-     - 88.8 to 172.1
+     - 88.2 to 171.6
      - 129.8 to 213.8
      - two facing pairs, 41.43 um each
 
@@ -1688,8 +1686,8 @@ places, and the netlist's own count is given below it.
 
 If the first synthesis counts more than 12,800 scan flops, the chains grow past 800 and shift time grows with
 them. No scan port is added. The cross-key packing and the record queue took route-17's netlist to 18,022
-scan flops in chains of up to 1,127, against a limit of 1,140. Route-18's netlist has 17,203, because the
-queue entries no longer store derived fields. Its 15 chains of 1,076 flops and one of 1,063 stay under the
+scan flops in chains of up to 1,127, against a limit of 1,140. Route-18's and route-19's netlists have 17,203,
+because the queue entries no longer store derived fields. Its 15 chains of 1,076 flops and one of 1,063 stay under the
 limit of 1,090, and a pattern shifts in 10.8 us at 100 MHz.
 
 Memory BIST
