@@ -16,6 +16,13 @@ utilization is 179.7 x 216.0 um (38,818 um2, route-18: 38,947). That meets the s
 misses the area-recovery goal of 38,500 um2, which stays listed in ``signoff/pending``. The bump feed points
 of route-18 still fit the die (``make power-sources-check``).
 
+``+test=cases`` and ``+test=mbist`` fail on release 1.3's RTL with the bench's new messages ("a join of 8
+records did not close while exc_tready stayed low", "no march with tck stopped in Update-DR after invoke was
+shifted in", "march still holds the streams with tck stopped in Test-Logic-Reset") and pass on route-19's, where
+every run of the bench list passes but the latency run. A scratch copy of
+the bench whose last join holds 9 out-of-range records closed that join with ``exc_tready`` low (8 entries and
+the output register), and with 10 records it stopped, as the queue's depth gives.
+
 .. list-table::
    :header-rows: 1
 
@@ -106,15 +113,15 @@ on a clean clone with those rows ended OPEN on bench, coverage and mutants. The 
 TAP's falling-edge control register, whose crossing entry still names ``u_tap_controller.bist_control``, and
 the constraints needed no change: the ``tck`` clock times the falling-edge registers' half-period paths.
 
-Worst paths: setup +39.7 ps at SS (``u_right_window.view_fast[103]`` to the clock gate enable of left window
-slot 1), hold +7.8 ps at FF (a pair emitter queue entry to the scan input of another). Power 35.53 mW, of
-which 24.16 mW in the macros. Static IR at the virus's power VDD 0.69% and VSS 0.63% (0.87% and 0.78% at 1.25
-times, from checks/ir_report.py on the run). Both deliberate faults were caught: the ring leak by ``+test=cases`` through the
-merge stage's assertion, and the tail slot by ``+test=virus``. The project's own checks ahead of sign-off
-passed: the equivalence of the synthesized netlist, the bench list in the simulator with the latency run
-reported as a listed miss, the whole sweep (69,255 joins, none late, longest 12 cycles), the mutant proofs with
-their negative cases, the scan shift and four-state reset checks, MBIST on the final netlist, the skew check,
-the floorplan and feed-point checks and the cell count. ``runs/signoff.csv`` holds its figures.
+Worst paths: setup +39.7 ps at SS (``u_right_window.view_fast[103]`` to the clock gate enable of left window slot
+1), hold +7.8 ps at FF (a pair emitter queue entry to the scan input of another). Power 35.53 mW, of which 24.16 mW
+in the macros. Static IR at the virus's power VDD 0.69% and VSS 0.63% (0.87% and 0.78% at 1.25 times, from
+checks/ir_report.py on the run). Both deliberate faults were caught: the ring leak by ``+test=cases`` through the
+merge stage's assertion, and the tail slot by ``+test=virus``. The project's own checks ahead of sign-off passed:
+the equivalence of the synthesized netlist, the bench list in the simulator with the latency run reported as a
+listed miss, the whole sweep (69,255 joins, none late, longest 12 cycles), the mutant proofs with their negative
+cases, the scan shift and four-state reset checks, MBIST on the final netlist, the skew check, the floorplan and
+feed-point checks and the cell count. ``runs/signoff.csv`` holds its figures.
 
 The routed die (``runs/layout.png``, from the final database):
 
