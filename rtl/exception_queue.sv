@@ -27,14 +27,15 @@ module exception_queue
   localparam int POINTER_BITS = $clog2(DEPTH);
 
   // ROOM
-  // A core record is written the cycle after its decision, so at a decision the entries in use are the count and
-  // the core write in flight (core_valid), and the core may decide while one entry is left. A configuration record
-  // is written at once, and only while the core does not write, which leaves one write port; it leaves an entry
-  // for a core decision in the same cycle. Every entry can fill.
+  // A core record is written the cycle after its decision, a configuration record at once and only while no core
+  // write is in flight. A core decision therefore counts the core write in flight (core_valid) or the configuration
+  // write of its own cycle, which config_valid implies whenever an entry is free, and either source can take the
+  // last entry.
   logic [POINTER_BITS:0] count;
 
-  assign core_room = core_valid ? count <= (POINTER_BITS+1)'(DEPTH - 2) : count <= (POINTER_BITS+1)'(DEPTH - 1);
-  assign config_ready = !core_valid && count <= (POINTER_BITS+1)'(DEPTH - 2);
+  assign core_room = core_valid || config_valid ? count <= (POINTER_BITS+1)'(DEPTH - 2)
+                                                : count <= (POINTER_BITS+1)'(DEPTH - 1);
+  assign config_ready = !core_valid && count <= (POINTER_BITS+1)'(DEPTH - 1);
   assign config_pending = config_valid;
 
   // WRITES
