@@ -492,6 +492,15 @@ by reading the latency measure and the TAP against the requirements and IEEE 114
      - serious
      - Both registers change on the falling edge in those states, as IEEE 1149.1 asks.
      - ``+test=mbist`` (``tck`` stopped in Update-DR and in Test-Logic-Reset), ``make mbist``
+   * - _`Z5`
+     - A configuration record was written only while two entries were free, keeping one for a merge step of
+       the same cycle whether or not one was made. A join whose ninth record was a misplaced configuration
+       beat's then stopped with one entry free while ``exc_tready`` stayed low.
+     - serious
+     - A merge step counts a configuration write of its own cycle as it counts its own write in flight, and a
+       configuration record is written while one entry is free. Either source can take the last entry.
+     - ``+test=cases`` (nine records behind a held exception channel, with and without a misplaced
+       configuration beat's record last)
 
 The review of the fourth attempt also raised five minor points, all corrected in the text: a carry is made in
 MERGE only and never in a cycle that could start a run; the COLLECT next-run start still takes a key of two

@@ -1450,10 +1450,11 @@ cycle, does not reach the scheduler or the skid buffers.
 - Pairs flow from the match register through the pair select register, the record queue and the packer to
   the east output register, which has a skid register behind it. Each stage advances on a ready formed from registers, and
   ``out_tready`` feeds only the output register and its enable.
-- The exception queue holds 8 records behind its east output register. A record is written one cycle after the
-  merge step that makes it, so the step has room while the registered count and the write in flight leave an
-  entry free, and every entry can fill. A configuration record is written at once, only in a cycle without a
-  merge write, and while two entries are free, which leaves one for a merge step in the same cycle.
+- The exception queue holds 8 records behind its east output register. A merge record is written one cycle
+  after the step that makes it, and a configuration record at once, in a cycle without a merge write and while
+  an entry is free. A merge step counts the registered count and the one write that can be in flight, either
+  its own record of the cycle before or a configuration record of its own cycle, and goes ahead while that
+  leaves an entry free. Either source can therefore take the last entry.
 
 A right beat whose distinct codes share a bank takes extra cycles (section Pipeline and latency gives the
 count), and the scheduler holds the beat in its skid buffer until the last read is issued. The crossbar keeps
