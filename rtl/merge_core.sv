@@ -429,7 +429,7 @@ module merge_core
     collect_length = run_length + ROW_BITS'(collect_added);
     collect_fits = collect_length <= ROW_BITS'(RUN_DEPTH);
     // A run with one right tuple waits for room in the match register rather than take the slower RUN path.
-    collect_done = collect_end && !(collect_fits && (|single_lane) && !can_emit);
+    collect_done = collect_end && !(collect_fits && ((|single_lane) || (|none_lane)) && !can_emit);
     for (int i = 0; i < 4; i++) begin
       collect_write[i] = collect_l[i] && run_length < ROW_BITS'(RUN_DEPTH - i);
     end
