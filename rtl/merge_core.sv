@@ -413,6 +413,7 @@ module merge_core
   logic                collect_fits;
   logic [3:0]          collect_write;
   logic [3:0]          single_lane;     // the run's one right tuple
+  logic [4:0]          none_lane;       // the first right lane not below the run's key passes it
 
   assign can_emit = !match_valid || match_ready;
   assign merge_active = mode == MODE_MERGE && !join_drain;
@@ -428,7 +429,8 @@ module merge_core
     collect_added = {2'b00, collect_l[0]} + {2'b00, collect_l[1]} + {2'b00, collect_l[2]} + {2'b00, collect_l[3]};
     collect_length = run_length + ROW_BITS'(collect_added);
     collect_fits = collect_length <= ROW_BITS'(RUN_DEPTH);
-    // A run with one right tuple waits for room in the match register rather than take the slower RUN path.
+    // A run with one right tuple or none waits for room in the match register rather than take the slower RUN
+    // path, where a run without pairs would hold its entries behind the records ahead.
     collect_done = collect_end && !(collect_fits && ((|single_lane) || (|none_lane)) && !can_emit);
     for (int i = 0; i < 4; i++) begin
       collect_write[i] = collect_l[i] && run_length < ROW_BITS'(RUN_DEPTH - i);
@@ -480,7 +482,6 @@ module merge_core
   // NO RIGHT TUPLE
   // A complete run whose key is passed by the right stream without a right tuple gives no pair. Its entries are
   // given back at once, and the window rules go on for the lanes past it, as after a run with one right tuple.
-  logic [4:0] none_lane;
   logic       none_done;
 
   always_comb begin
