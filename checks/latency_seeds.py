@@ -13,8 +13,9 @@ UNTIMED = re.compile(r"join (\d+): not timed \(")
 CONFLICT = re.compile(r"join (\d+): (\d+) right beats with a bank conflict \((\d+) extra reads\), (timed|not timed), "
                       r"(\d+) late, longest (\d+) cycles after the slot$")
 OVER = re.compile(r"join (\d+): \d+ pairs over the latency limit$")
-NAMED = re.compile(r"latency join (.+?): \d+ keys, ")
-RANDOM = re.compile(r"latency: (\d+) joins timed, (\d+) not timed")
+NAMED = re.compile(r"latency join (.+?): \d+ keys, \d+ pairs expected, \d+ seen, (?:timed|NOT TIMED), (\d+) late, "
+                   r"longest (\d+) cycles after the slot")
+RANDOM = re.compile(r"latency: (\d+) joins timed, (\d+) not timed, longest (\d+) cycles after the slot")
 SHAPES = ["1 x 1-8", "1-8 x 1", "0-3 x 0-3", "1 x 1 with gaps", "0-2 x 1-6", "1 x fixed fan-out"]
 
 DRAIN_JOINS = 3
@@ -25,8 +26,8 @@ DRAIN_SUMMARY = re.compile(r"latency join (.+?): \d+ keys, \d+ pairs expected, \
 
 
 def read_log(path):
-    result = {"late": {}, "slow": [], "untimed": [], "conflicts": {}, "random_joins": None, "end": None, "other": [],
-              "named": []}
+    result = {"late": {}, "slow": [], "untimed": [], "conflicts": {}, "random_joins": None, "random_longest": None,
+              "end": None, "other": [], "named": [], "named_late": [], "named_longest": []}
     for line in path.read_text(errors="replace").splitlines():
         line = line.rstrip()
         late = LATE.search(line)
@@ -48,9 +49,12 @@ def read_log(path):
         named = NAMED.match(line)
         if named:
             result["named"].append(named.group(1).strip())
+            result["named_late"].append(int(named.group(2)))
+            result["named_longest"].append(int(named.group(3)))
         random_joins = RANDOM.match(line)
         if random_joins:
             result["random_joins"] = int(random_joins.group(1)) + int(random_joins.group(2))
+            result["random_longest"] = int(random_joins.group(3))
         if line in ("BENCH PASS", "BENCH FAIL"):
             result["end"] = line
     return result
@@ -200,7 +204,20 @@ def main():
             joins = ", ".join(f"{describe(join, log)} at {cycles}"
                               for join, cycles in sorted(log["late"].items()))
             notes.append(f"seed {seed}: late pairs in {joins} cycles")
-        for join, cycles in log["late"].items():
+        # The error line gives the first late pair of a join, not its latest. A named join takes the longest
+        # exit from its own summary. The bench prints one longest exit for all random joins of a seed, so each
+        # late random join takes that figure.
+        late_named = {log["random_joins"] + index for index, late in enumerate(log["named_late"]) if late > 0}
+        if late_named != {join for join in log["late"] if join >= log["random_joins"]}:
+            errors.append(f"seed {seed}: error lines of late pairs disagree with the join summaries ({path})")
+        for join in log["late"]:
+            if join < log["random_joins"]:
+                cycles = log["random_longest"]
+            elif join - log["random_joins"] < len(log["named_longest"]):
+                cycles = log["named_longest"][join - log["random_joins"]]
+            else:
+                errors.append(f"seed {seed}: late join {join} has no summary ({path})")
+                continue
             key = (seed, shape(join, log))
             seen[key] = max(seen.get(key, 0), cycles)
         if log["slow"]:
