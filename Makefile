@@ -224,6 +224,52 @@ $(LATENCY_LENGTHS_DIR)/report.txt: $(LATENCY_LENGTHS_DIR)/inputs.sha
 .PHONY: latency-lengths
 latency-lengths: $(LATENCY_LENGTHS_DIR)/report.txt
 
+# LATENCY SEARCH
+# Joins of mapped keys at full rate, hill-climbed from the joins in the start list for the longest pair exit after
+# the slot (checks/latency_search.py), in a copy of the bench with one more test. The search runs for a fixed
+# number of generations and repeats exactly. Its listing of the longest joins is copied by hand to
+# tests/latency_search.txt, and make latency-replay runs those joins again and fails on any figure that moved.
+LATENCY_SEARCH_DIR := build/sim/latency_search
+LATENCY_SEARCH_START := tests/latency_search_start.txt
+LATENCY_SEARCH_LISTING := tests/latency_search.txt
+LATENCY_SEARCH_GENERATIONS := 400
+LATENCY_SEARCH_WORKERS := 4
+LATENCY_SEARCH_KEYS := 120
+latency_search_command = $(PYTHON) checks/latency_search.py $(1) --bench tb/merge_join_tb.sv \
+	--files $(2)/files.f --out $(2) --sim '$(call sim_run,{files},$(BENCH_TOP),{args} +period_ns=$(SIM_PERIOD_NS))'
+
+$(LATENCY_SEARCH_DIR)/inputs.sha: FORCE
+	@test -n "$(BENCH_TOP)" || { echo "design.json gives no bench"; exit 1; }
+	$(call content_stamp,$(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS) checks/latency_search.py $(LATENCY_SEARCH_START),\
+		$(LATENCY_SEARCH_GENERATIONS) $(LATENCY_SEARCH_WORKERS) $(LATENCY_SEARCH_KEYS) $(TOOL_VERSIONS))
+
+$(LATENCY_SEARCH_DIR)/listing.txt: $(LATENCY_SEARCH_DIR)/inputs.sha
+	@rm -f $@
+	printf '%s\n' $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) > $(LATENCY_SEARCH_DIR)/files.f
+	$(call latency_search_command,search,$(LATENCY_SEARCH_DIR)) --start $(LATENCY_SEARCH_START) \
+		--generations $(LATENCY_SEARCH_GENERATIONS) --workers $(LATENCY_SEARCH_WORKERS) --max-keys $(LATENCY_SEARCH_KEYS) \
+		> $(LATENCY_SEARCH_DIR)/search.log 2>&1 || { tail -5 $(LATENCY_SEARCH_DIR)/search.log; rm -f $@; exit 1; }
+	@tail -1 $(LATENCY_SEARCH_DIR)/search.log
+
+LATENCY_REPLAY_DIR := build/sim/latency_replay
+
+$(LATENCY_REPLAY_DIR)/inputs.sha: FORCE
+	@test -n "$(BENCH_TOP)" || { echo "design.json gives no bench"; exit 1; }
+	$(call content_stamp,$(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS) checks/latency_search.py $(LATENCY_SEARCH_LISTING),\
+		$(TOOL_VERSIONS))
+
+$(LATENCY_REPLAY_DIR)/report.txt: $(LATENCY_REPLAY_DIR)/inputs.sha
+	@rm -f $@
+	printf '%s\n' $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) > $(LATENCY_REPLAY_DIR)/files.f
+	$(call latency_search_command,replay,$(LATENCY_REPLAY_DIR)) --listing $(LATENCY_SEARCH_LISTING) > $@.new \
+		|| { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+.PHONY: latency-search latency-replay
+latency-search: $(LATENCY_SEARCH_DIR)/listing.txt
+latency-replay: $(LATENCY_REPLAY_DIR)/report.txt
+
 # CELL ORIGIN
 # Every cell of the final netlist sorted by the step that made it, against the synthesized netlist
 CELL_ORIGIN := $(LAYOUT_DIR)/reports/cell_origin.txt
