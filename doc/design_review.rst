@@ -501,6 +501,26 @@ by reading the latency measure and the TAP against the requirements and IEEE 114
        configuration record is written while one entry is free. Either source can take the last entry.
      - ``+test=cases`` (nine records behind a held exception channel, with and without a misplaced
        configuration beat's record last)
+   * - _`Z6`
+     - The documents gave 15 cycles as the longest pair exit after the slot, from the shapes that the latency
+       run draws. Joins of keys of several left and right tuples and left-only runs ahead of a long run left
+       pairs 22 to 30 cycles after their slot: the left-only runs held ring entries behind the records ahead
+       until records of their own freed them, and the long run behind them could not be collected.
+     - serious
+     - A run without a right tuple waits in COLLECT for the match register and gives its entries back there,
+       so it never holds the ring behind records (the three joins: 24, 30 and 22 cycles before, 12, 18 and
+       22 after). Runs still wait for ring room behind keys of several right tuples and for tuples queued
+       ahead of them, and the delay adds up over a join: a search found 43 cycles. The longest exit over all
+       legal joins is not known and no upper limit is derived. Listed as open.
+     - ``+test=latency`` (three joins), ``make latency-seeds``, ``make latency-search``, ``make latency-replay``
+   * - _`Z7`
+     - ``make latency-seeds`` took each late join's figure from the bench's error line, which names the join's
+       first late pair, so a join whose later pairs left later was listed too low (15 and 13 cycles for joins
+       whose longest exits were 22 and 18).
+     - serious
+     - A named join takes its longest exit from its summary line, and a late random join the longest exit
+       that the bench prints for the random joins of its seed. Error lines and summaries that disagree fail.
+     - ``make latency-seeds``, seen to fail on the old listing and on a summary edited from 18 to 40 cycles
 
 The review of the fourth attempt also raised five minor points, all corrected in the text: a carry is made in
 MERGE only and never in a cycle that could start a run; the COLLECT next-run start still takes a key of two

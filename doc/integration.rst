@@ -600,9 +600,11 @@ What was not checked
   but misses sign-off's area-recovery goal of 38,500 um2, which stays listed as open in ``signoff/pending``.
 - The 12-cycle pair latency is missed (interface specification, section Throughput and latency). A run of
   ``L`` left tuples and one right tuple whose first tuple is in lane ``j`` leaves its first pair
-  ``9 + floor((L + j) / 4)`` cycles after its slot, up to 15 cycles for a run of 24, and where the unit holds
-  one stream off while the other's backlog drains, pairs leave up to 14 cycles after their slot (the mix of
-  1 x 1, 1 x n and n x 1 keys and random mixes of small keys, 77 of seeds 1 to 200 of the latency run). These
+  ``9 + floor((L + j) / 4)`` cycles after its slot, up to 15 cycles for a run of 24. In joins that mix keys of
+  several left and right tuples with left-only runs and long runs, the delay adds up from key to key: the
+  latency run gives up to 22 cycles and a search of 96,000 such joins found one at 43 (``make
+  latency-search``). The longest exit over all legal joins is not known and no upper limit has been derived,
+  so a host cannot yet be given a latency allowance that holds for every join, and must not rely on one. These
   stand open in ``signoff/pending``, with sign-off's mutant and coverage checks, which cannot run while the
-  latency run fails. A host must allow up to 15 cycles of pair latency.
+  latency run fails.
 - Nothing has been made in silicon.

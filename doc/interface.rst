@@ -376,11 +376,15 @@ no stall. A right beat whose distinct codes share a map bank is no stall either:
 cycles of the right tuples, as the specification gives in section Pipeline and latency. A tuple enters in the
 cycle in which its beat is accepted, and a pair leaves in the cycle in which its output beat is accepted.
 
-The unit meets the bound for one-to-one keys, for keys of one left and many right tuples, and for runs of up
-to 12 left tuples with one right tuple. It misses it in the cases below, which are the longest latencies
-measured (specification, section Pipeline and latency). Keys of one left and many right tuples, of many left
-tuples (up to ``RUN_DEPTH``) and one right tuple, and mixes of these with one-to-one keys, leave at four pairs a
-cycle (at least 3.9), packed across keys.
+The unit misses the bound. Joins made only of one-to-one keys, of keys of one left and many right tuples, or
+of runs of up to 12 left tuples with one right tuple meet it, and so do the joins of the sweep, which put keys
+without left tuples beside keys of several left and right tuples (specification, section Pipeline and latency).
+A longer run misses it, because its first pair waits for the run's end. In joins that mix keys of several left
+and right tuples with left-only runs and long runs, a run also waits for the pairs and the queued tuples ahead
+of it, and that delay can grow from key to key. The table gives the longest exits measured. The longest exit
+over all legal joins is not known, and no upper limit for it has been derived, so the last row is a lower
+limit. Keys of one left and many right tuples, of many left tuples (up to ``RUN_DEPTH``) and one right tuple,
+and mixes of these with one-to-one keys, leave at four pairs a cycle (at least 3.9), packed across keys.
 
 .. list-table::
    :header-rows: 1
@@ -395,6 +399,9 @@ cycle (at least 3.9), packed across keys.
      - 14 cycles
    * - the last beats of a join whose streams the unit held off for most of the join
      - 13 cycles
+   * - keys of several left and right tuples and left-only runs ahead of a long run
+     - 22 cycles in the three such joins of the latency run, 43 cycles in the longest join found by a search
+       of 96,000 joins
 
 A right beat takes one extra cycle for each distinct code past the first in its most shared map bank, and
 equal codes share one read.

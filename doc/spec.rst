@@ -87,12 +87,17 @@ first four entries in ``D+2`` at the earliest and frees them as it reads, and th
 pointer move in ``D+3``. By then the next run can have taken four entries in each of ``D`` to ``D+2`` and needs
 four more, so back-to-back runs of 24 need 24 + 16 = 40 entries. We add one four-lane group for a packer that
 is still sending the run before, which gives 44. Entries of a run are freed in order as the packer reads the
-run's last record, and a run whose last record did not free them (a run with no right tuple, or one ended by a
-larger key, a larger unmapped value or the end of the right stream) sends one record that only frees them. A
-run longer than ``RUN_DEPTH`` gives no pairs and goes to the exception channel. Its entries are dropped when
-the run is complete, and no further entries are written once it has ``RUN_DEPTH``. A record that waits in the
-record queue (below) holds its entries longer, so collection can pause for ring room. That costs rate, never a
-pair, and the latency run measures no loss from it.
+run's last record. A run whose last record did not free them (one ended by a larger key, a larger unmapped
+value or the end of the right stream, or a run without a right tuple whose end the right view did not yet show
+when its collection ended) sends one record that only frees them. A run that the right view shows without a
+right tuple gives its entries back at the end of its collection (section Modes). A run longer than
+``RUN_DEPTH`` gives no pairs and goes to the exception channel. Its entries are dropped when the run is
+complete, and no further entries are written once it has ``RUN_DEPTH``.
+
+A run's entries stay taken while its records wait in the pair path, so a run that follows keys of several
+right tuples can wait for ring room, and its first pair, which waits for the run's end, then waits for the
+pairs ahead as well. Collection also waits while the merge stage works through tuples queued ahead of the run.
+Both delays cost latency, not only rate (section Pipeline and latency gives the figures).
 
 ``RUN_DEPTH`` is 24, the planned depth. A run's first pair waits for the run's end, so longer runs leave it
 later: timed from the slot, a run of 16 tuples leaves it 13 cycles after and a run of 24 leaves it 15 cycles
@@ -151,11 +156,12 @@ attempts" gives their figures, alone and together, in section Attempt 6.
 - The next-run start of COLLECT also goes past left lanes that the window consumes in the same cycle, and the
   ring takes the new run's lanes straight after the collected ones. Keys of one left tuple and of four to eight
   left tuples, alternating, then start a run in every cycle that ends one.
-- A run without a right tuple ends in COLLECT. When the collection ends, fits ``RUN_DEPTH``, the match register
-  can take a record, and the first right lane not below the run's key holds a larger mapped key or the right
-  stream's end, the run has no pair. Its entries are given back in that cycle (the write pointer returns to the
-  run's first entry), no record is made, the window rules go on for the lanes past the run, and the mode
-  returns to MERGE. Before, such a run took a RUN cycle for a record that only freed it.
+- A run without a right tuple ends in COLLECT. When the collection ends, fits ``RUN_DEPTH``, and the first right
+  lane not below the run's key holds a larger mapped key or the right stream's end, the run has no pair. It
+  waits in COLLECT until the match register can take a record, as a run with one right tuple does. In that
+  cycle its entries are given back (the write pointer returns to the run's first entry), no record is made, the
+  window rules go on for the lanes past the run, and the mode returns to MERGE. A run without pairs therefore
+  never holds ring entries behind the records ahead of it.
 - The three rules of the fifth attempt: the run-end start when the right lanes after the run's last tuple are
   below the new run's key, the consume chain past a carried split lane, and the first record in RUN behind
   right lanes below the run's key (sections Consumable lanes and Modes).
@@ -311,8 +317,8 @@ Modes
        straight after the collected ones, so the cycle's writes stay one block. If instead the first right lane not below the run's key and the lane after it
        both hold the key, that first tuple and the lanes before it are consumed with one run record that does
        not free the run. If instead that first right lane holds a larger mapped key or the right stream ends
-       there, the run has no pair: when the match register can advance, its entries are given back, no record
-       is made, the window rules go on for the lanes past it, and the mode returns to MERGE. In every other
+       there, the run has no pair: it waits in COLLECT until the match register can advance, and then its entries
+       are given back, no record is made, the window rules go on for the lanes past it, and the mode returns to MERGE. In every other
        case the mode becomes RUN. Collection pauses while
        fewer than four entries are free, unless the run already has ``RUN_DEPTH``.
    * - RUN
@@ -1406,11 +1412,44 @@ can then leave late. Over seeds 1 to 200 of the latency run and the directed dra
    * - drain of 1 x 1, 1 x 1 and 3 x 3 keys (``+test=drains``)
      -
      - 13
+   * - 5 x 3, 1 x 6, absent keys, 16 x 3 and left-only runs before a 2 x 8 key
+     - 200
+     - 22
+   * - small keys, absent keys, 3 x 7, 14 x 6, 19 x 5 and left-only runs before a 21 x 1 key
+     - 200
+     - 18
 
 ``tests/latency_misses.txt`` lists every late join by seed with its figure, and ``make latency-seeds`` fails
 on a late join that the listing does not cover, on a figure above it, on a listed join that is no longer late
 and on any join below its rate. No join is below its rate at seeds 1 to 200, and the whole sweep
 (``make sweep``) has no late pair. The committed latency run keeps seed 1.
+
+Keys of many pairs keep the output busy, and while their records wait in the pair path their runs hold ring
+entries. A long run behind them waits for ring room or for the merge stage to work through the tuples queued
+ahead of it, and its first pair, which already waits for the run's end, leaves only after its collection,
+its record and the pairs ahead. Where such keys alternate with left-only runs and further long runs, each run
+that waits this way starts from the delay of the pairs ahead of it, so the delay grows from key to key while
+the pairs due exceed four a cycle. ``make latency-search`` looks for such joins: it runs joins of up to 120
+mapped keys at full rate, each as the first join after a reset and a map load, and changes the joins with the
+longest exit for 400 generations (96,000 joins). ``tests/latency_search.txt`` keeps its start joins and the
+longest joins found, and ``make latency-replay`` holds each of them to its figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - join (left x right tuples a key)
+     - longest exit after the slot
+   * - the three joins of left-only runs ahead of a long run from the latency run, as a first join (the
+       latency run gives the same figures)
+     - 12, 18 and 22
+   * - 44 keys, mostly of 16 to 22 left and 1 to 6 right tuples, between left-only runs of 7 to 13 tuples
+     - 35
+   * - 71 keys, mostly of 16 to 22 left and 1 to 11 right tuples, between left-only runs and small keys
+       (the longest found)
+     - 43
+
+The longest exit over all legal joins is not known. The search gives only lower limits, and no upper limit has
+been derived from the ring, the record queue and the packer.
 
 A bank conflict delays the right stream without a stall. Each map bank reads one distinct code a cycle, so a
 right beat takes one extra cycle for each distinct code past the first in its most shared bank. Codes 3, 11, 4
@@ -1427,7 +1466,7 @@ beats therefore enter later and need no allowance. The bound counts the extra cy
 A pair is then due when the later of its tuples counts as entering, and everything else stays as above. In
 the latency run, keys without right tuples leave gaps in the right codes, so a beat can hold two codes eight
 apart. Over seeds 1 to 200 (``make latency-seeds``), joins with such a beat occur at 69 seeds, and on
-route-19's RTL all of them are timed with no pair later than 12 cycles after its slot.
+route-20's RTL all of them are timed with no pair later than 12 cycles after its slot.
 
 Queue depths
 ~~~~~~~~~~~~
