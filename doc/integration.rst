@@ -1,15 +1,15 @@
 Merge-join unit: integration notes
 ==================================
 
-``merge_join`` is handed to chip integration as a hard block of 179.71 x 216.00 um (core 175.39 x 211.68 um)
+``merge_join`` is handed to chip integration as a hard block of 179.82 x 216.00 um (core 175.50 x 211.68 um)
 in ASAP7, with its 12 SRAM macros inside. Signal pins stand on the west, east and south edges, and both
 supplies are pins on M9 over the whole block, where the bumps land. The accelerator places 16 copies, and every
 copy takes the same views.
 
-Every figure below names the run it comes from. Route-19 is the layout for release 1.4. It was built with the
-RTL of commit 6d57ee8, in which every exception queue entry can fill and the TAP latches its instruction and
-BIST control registers on the falling ``tck`` edge, and with route-18's flow. It was signed off whole from a
-clean clone of commit 60e838e, which rebuilds the same netlist and layout. Every physical check of that run
+Every figure below names the run it comes from. Route-20 is the layout for release 1.5. It was built with the
+RTL of commit f77f543, in which either source can take the exception queue's last entry and a run without a
+right tuple gives its ring entries back without a record, and with route-19's flow. It was signed off whole
+from a clean clone of the same commit, which rebuilds the same netlist and layout. Every physical check of that run
 passed. The function checks that run the latency run, which misses the 12-cycle pair latency (below), and the
 project's area-recovery goal of 38,500 um2 stay listed as open. Its timing, electrical, power and IR figures
 come from sign-off's checks on the final database, and the rest from the project's own checks on its final
@@ -19,7 +19,7 @@ lists every run.
 Outline and pins
 ----------------
 
-The pins below were read from route-19's routed DEF. Positions are pin centres in um from the die's lower
+The pins below were read from route-20's routed DEF. Positions are pin centres in um from the die's lower
 left corner, along the edge (y on the west and east edges, x on the south edge). The north edge carries no
 pin.
 
@@ -36,69 +36,69 @@ pin.
    * - left stream
      - west
      - M4
-     - 189
-     - 108.012 to 136.236
-     - in
+     - 187
+     - 108.012 to 179.052
+     - in, ``left_tready`` out
    * - left stream
      - west
      - M6
-     - 139
-     - 108.048 to 136.208
-     - in, ``left_tready`` out
+     - 141
+     - 108.048 to 179.088
+     - in
    * - right stream
      - west
      - M4
-     - 191
-     - 45.036 to 100.620
+     - 190
+     - 45.228 to 106.956
      - in, ``right_tready`` out
    * - right stream
      - west
      - M6
-     - 136
-     - 45.072 to 100.624
+     - 137
+     - 45.328 to 106.896
      - in
    * - pair stream
      - east
      - M4
-     - 316
+     - 313
      - 54.060 to 129.516
      - out
    * - pair stream
      - east
      - M6
-     - 203
+     - 206
      - 54.032 to 129.552
      - out, ``out_tready`` in
    * - exception channel
      - east
      - M4
-     - 75
-     - 140.460 to 149.580
+     - 76
+     - 140.460 to 149.676
      - out, ``exc_tready`` in
    * - exception channel
      - east
      - M6
-     - 56
-     - 140.432 to 149.520
+     - 55
+     - 140.432 to 149.648
      - out
    * - clock and reset
      - south
      - M5
      - 2
-     - 150.348 to 151.116
+     - 150.444 to 150.828
      - in
    * - TAP
      - south
      - M5
      - 5
-     - 150.444 to 150.924
+     - 150.732 to 153.804
      - in, ``tdo`` out
    * - scan
      - south
      - M5
      - 34
-     - 150.732 to 162.540
-     - ``scan_out`` at 160.620 to 162.540, ``scan_in`` at 151.212 to 152.652
+     - 150.540 to 164.460
+     - ``scan_out`` at 162.540 to 164.460, ``scan_in`` at 150.924 to 152.460
    * - ``VDD``, ``VSS``
      - whole block
      - M9
@@ -107,7 +107,7 @@ pin.
      - supply
 
 That is 1,346 signal pins and two supply pins. The single pins of the south edge stand east of the map-bank
-row, from x 150.3 to 151.2 um, with the first scan inputs beside them:
+row, from x 150.4 to 153.8 um, among the scan inputs:
 
 .. list-table::
    :header-rows: 1
@@ -115,23 +115,27 @@ row, from x 150.3 to 151.2 um, with the first scan inputs beside them:
    * - pin
      - x (um)
    * - ``rst_n``
-     - 150.348
-   * - ``tck``
      - 150.444
-   * - ``tdi``
+   * - ``scan_en``
      - 150.540
-   * - ``tdo``
-     - 150.636
    * - ``test_mode``
+     - 150.636
+   * - ``tck``
      - 150.732
-   * - ``tms``
+   * - ``clk``
      - 150.828
    * - ``trst_n``
-     - 150.924
-   * - ``scan_en``
-     - 151.020
-   * - ``clk``
-     - 151.116
+     - 152.364
+   * - ``tdo``
+     - 152.556
+   * - ``tdi``
+     - 153.132
+   * - ``tms``
+     - 153.804
+
+The pin placer puts pins where their logic sits, so pin positions move from one layout to the next. Route-20's
+pins differ from route-19's in number per layer and in range on every edge, and the views of route-20 must be
+used together.
 
 - Pin shapes touch the die edge. They are 0.084 x 0.024 um on M4, 0.069 x 0.032 um on M6 and 0.024 x 0.084 um
   on M5.
@@ -231,7 +235,7 @@ M9. Sign-off holds the block to the whole 3% (2.4% at the virus's own power, the
 section Power and IR), so that limit alone leaves the top nothing. We therefore give the top what the block
 does not use.
 
-Sign-off of route-19's power and IR, with the feed points of its die, gives these static drops:
+Sign-off of route-20's power and IR, with the feed points of its die, gives these static drops:
 
 .. list-table::
    :header-rows: 1
@@ -241,24 +245,23 @@ Sign-off of route-19's power and IR, with the feed points of its die, gives thes
      - at 1.25 times
      - worst point (x, y in um)
    * - VDD
-     - 4.37 mV, 0.69%
-     - 5.46 mV, 0.87%
-     - 172.83, 130.41, in the strip between tail store 3 and the east edge, 1.3 um from the macro, 44.7 um
-       from the nearest VDD bump
+     - 3.97 mV, 0.63%
+     - 4.96 mV, 0.79%
+     - 151.31, 2.43, at the clock root buffer (``clkbuf_0_clk``) by the south edge, 1.9 um from map bank 7,
+       35.0 um from the nearest VDD bump
    * - VSS
-     - 3.96 mV, 0.63%
-     - 4.94 mV, 0.78%
-     - 172.64, 153.90, in the same strip, 1.1 um from the macro, at an end tap, 29.0 um from the nearest VSS
-       bump
+     - 4.54 mV, 0.72%
+     - 5.67 mV, 0.90%
+     - 151.31, 2.16, at the same buffer, 29.9 um from the nearest VSS bump
 
-On route-19 the block's share is therefore 0.87% per rail at 1.25 times the virus power, the worse of VDD and
-VSS. The top may spend the rest of the 3%, that is 2.13%, on its own drop to the block's M9.
+On route-20 the block's share is therefore 0.90% per rail at 1.25 times the virus power, the worse of VDD and
+VSS. The top may spend the rest of the 3%, that is 2.10%, on its own drop to the block's M9.
 
 The power behind these drops counts the specified 1.5 mW per map bank and 3.0 mW per tail store, 24 mW in
 all, in place of the figures in the macros' own views. Route-8 drew 33.4 mW at SS under the virus, 24.15 mW of
 it in the macros.
 
-Route-19 draws 35.53 mW at SS under the virus, 24.16 mW of it in the macros and 2.42 mW in the clock network.
+Route-20 draws 35.80 mW at SS under the virus, 24.15 mW of it in the macros and 2.45 mW in the clock network.
 
 Clocks and port timing
 ----------------------
@@ -325,11 +328,11 @@ The 530 and 590 ps budgets count from the block's mean clock arrival at its regi
 the ``clk`` pin. The mode constraints name a register clock pin near that mean as the reference of every
 port delay. A top register that talks to the block must therefore see its clock edge about when the block's
 registers do, so the top delivers ``clk`` to the block's pin earlier by the block's insertion delay (about
-269 to 320 ps at SS on route-19, early to late, from the table below). The timing models time every port from
+274 to 328 ps at SS on route-20, early to late, from the table below). The timing models time every port from
 the edge at the ``clk`` pin with the block's tree inside their arcs, so a top that times with them needs no
 correction by hand.
 
-The block's insertion delay, from the ``clk`` pin with the assumed driver to the sinks, on route-19's
+The block's insertion delay, from the ``clk`` pin with the assumed driver to the sinks, on route-20's
 extracted layout (the project's skew check, early with the 0.95 derate and late with 1.05):
 
 .. list-table::
@@ -342,23 +345,23 @@ extracted layout (the project's skew check, early with the 0.95 derate and late 
      - SRAM clock pins, early and late
      - skew, early and late
    * - SS
-     - 260.2 to 299.5 ps
-     - 305.2 to 348.1 ps
-     - 268.5 to 274.8, 312.6 to 319.6 ps
-     - 263.6 to 293.5, 304.2 to 335.8 ps
-     - 39.3, 43.9 ps
+     - 267.5 to 296.7 ps
+     - 310.7 to 342.4 ps
+     - 274.0 to 281.8, 319.6 to 328.4 ps
+     - 265.7 to 274.8, 304.8 to 316.8 ps
+     - 31.0, 37.6 ps
    * - FF
-     - 157.0 to 176.9 ps
-     - 180.6 to 204.6 ps
-     - 162.2 to 165.5, 187.2 to 191.1 ps
-     - 155.8 to 176.1, 178.9 to 199.1 ps
-     - 21.1, 25.7 ps
+     - 158.4 to 181.6 ps
+     - 182.8 to 209.0 ps
+     - 166.4 to 170.4, 192.4 to 197.4 ps
+     - 160.3 to 176.4, 183.7 to 199.3 ps
+     - 23.2, 26.2 ps
 
 The check counts 17,217 ``clk`` sinks, 12 of them SRAM clock pins, against the 80 ps skew limit. It does
-not measure ``tck``. The clock-tree stage of route-19, before routing and with estimated wires, reported
-``tck`` latencies of 145.3 to 179.0 ps at SS and 85.4 to 103.7 ps at FF, from the earliest early to the latest
+not measure ``tck``. The clock-tree stage of route-20, before routing and with estimated wires, reported
+``tck`` latencies of 101.4 to 125.8 ps at SS and 55.1 to 67.7 ps at FF, from the earliest early to the latest
 late arrival, the falling-edge instruction and control registers included. The tree builder gave the 118
-``tck`` sinks 15 buffers, five to six levels deep.
+``tck`` sinks six leaf buffers, three to four levels deep.
 
 Resets
 ------
@@ -397,13 +400,13 @@ Scan
 
 Every ``clk`` register except the two reset synchronizer flops is a scan flop, on 16 chains from ``scan_in[i]``
 to ``scan_out[i]``. The ``tck`` registers of the TAP are not scanned and are tested through the TAP. The
-floorplan check on route-19's placed layout counted 17,203 flops on chains, 1,063 to 1,076 a chain, against a
+floorplan check on route-20's placed layout counted 17,203 flops on chains, 1,063 to 1,076 a chain, against a
 limit of 1,090. The chains are stitched by placement, so their order changes with each layout, and the final
 netlist is the reference for pattern generation.
 
 The ``SDFHx1`` scan flops have only an inverted output, so data inverts at every flop along a chain. The
 polarity from ``scan_in`` to ``scan_out`` follows from the count of flops and inverters in each chain. The scan
-check traced route-19's final netlist as follows:
+check traced route-20's final netlist as follows:
 
 .. list-table::
    :header-rows: 1
@@ -429,7 +432,7 @@ the netlist, and a chain passes when the simulated delay and polarity equal the 
 within the limit. Every scan flop must be on a chain. Sign-off does not run this check, and ``make signoff``
 runs it ahead of the sign-off command.
 
-On route-19 the scan check passed through all 16 chains (``SCAN SHIFT PASS: 16 chains``), and the four-state
+On route-20 the scan check passed through all 16 chains (``SCAN SHIFT PASS: 16 chains``), and the four-state
 reset check on the same netlist (``make reset-xcheck``) left no control output unknown after either reset
 (``RESET XCHECK PASS``).
 
@@ -513,14 +516,14 @@ through the TAP. Timing of the march is left to sign-off's timing in the ``mbist
 behavioural models. Sign-off's own gate-level simulation also runs the testbench's BIST test on the final
 netlist.
 
-On route-19 both final-netlist runs passed: with good memories the sequence read done and pass, and with
+On route-20 both final-netlist runs passed: with good memories the sequence read done and pass, and with
 map bank 6, address 181, bit 19 stuck at 0 it read status ``0x56AC080C`` (done, fail, memory 6, address 181,
 element 2), as the sequence generated for that fault expects.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from route-19's final database, its extraction and its GDS, into
+``make views`` builds every view from route-20's final database, its extraction and its GDS, into
 ``build/views``, and then reads them back as a top would.
 
 .. list-table::
@@ -564,10 +567,10 @@ corner. A top that times the ``shift`` or ``mbist`` mode through the block uses 
 that mode's constraints, since the models cover the functional mode alone. The kit's SRAM views are typical
 only, so the macro timing in every view, and the macro power behind the IR figures, are estimates.
 
-On route-19 the views read-back passed: 30 ports (1,346 bits) agree in the netlist, the abstract, the GDS and both
-models, the 1,348 pin shapes equal the GDS's, and in 96 comparisons the models' port timing is within 1.0 ps of the
-block's own at SS and FF (margin 5 ps). The fast model gives ``out_tvalid`` 274.0 to 315.5 ps after the ``clk``
-edge at the pin, and the slow model 507.1 to 603.1 ps. On copies of route-18's views the read-back failed with the
+On route-20 the views read-back passed: 30 ports (1,346 bits) agree in the netlist, the abstract, the GDS and both
+models, the 1,348 pin shapes equal the GDS's, and in 96 comparisons the models' port timing is within 1.1 ps of the
+block's own at SS and FF (margin 5 ps). The fast model gives ``out_tvalid`` 256.7 to 295.3 ps after the ``clk``
+edge at the pin, and the slow model 451.3 to 538.8 ps. On copies of route-18's views the read-back failed with the
 pin ``exc_tlast`` taken out of the abstract (the missing port), and with the slow model copied in as the fast one
 (47 failures, among them ``out_tvalid`` at 569.2 to 667.2 ps against the block's 298.2 to 345.8 ps at FF).
 
@@ -579,9 +582,9 @@ What was not checked
   No device is extracted and nothing is compared at transistor level. The SRAMs are black boxes, traced to
   their pins alone.
 
-- DRC runs the flow's KLayout deck on a sample of windows (80 of 396 in route-19's whole sign-off), and markers
-  of rules that stock blocks also break are counted, not judged (69,705 in 16 rules on route-19, 75,509 in 17
-  on route-18). ASAP7 has no antenna rules, so no antenna check applies.
+- DRC runs the flow's KLayout deck on a sample of windows (80 of 396 in route-20's whole sign-off), and markers
+  of rules that stock blocks also break are counted, not judged (70,015 in 17 rules on route-20, 69,705 in 16
+  on route-19). ASAP7 has no antenna rules, so no antenna check applies.
 - SRAM timing rests on typical-only views derated by 10% at SS and FF, so the macro paths and the hold at the
   SRAM inputs are estimates.
 - Macro power is the specified 1.5 and 3.0 mW, not a figure of the macros. Power and IR are therefore
@@ -596,7 +599,7 @@ What was not checked
   functional mode covers it.
 - The netlist simulations of scan and BIST run without timing. No simulation with back-annotated delays was
   made.
-- The die of route-19 is 179.7 x 216.0 um (38,818 um2). It meets the specification's goal of 39,700 um2
+- The die of route-20 is 179.8 x 216.0 um (38,841 um2). It meets the specification's goal of 39,700 um2
   but misses sign-off's area-recovery goal of 38,500 um2, which stays listed as open in ``signoff/pending``.
 - The 12-cycle pair latency is missed (interface specification, section Throughput and latency). A run of
   ``L`` left tuples and one right tuple whose first tuple is in lane ``j`` leaves its first pair

@@ -105,8 +105,8 @@ after (section Pipeline and latency). No depth that the requirements accept (16 
 longest runs, so the latency does not choose among them. We keep 24, because the ring rule (the depth plus 20)
 then gives a whole number of four-lane groups, 44. With the record queue the netlist is above the
 requirements' estimate of 47,000 cells at any depth, so the count does not argue for the top of the range.
-The planned size is corrected accordingly. The block is about 60,000 cells at synthesis and 72,000 after
-layout (route-19 has 59,750 and 72,092, not counting its 6,785 taps).
+The planned size is corrected accordingly. The block is about 60,000 cells at synthesis and 74,000 after
+layout (route-20 has 60,290 and 74,400, not counting its 6,785 taps).
 
 Four rules keep wide and mixed keys at four pairs a cycle. The run record "Wide-key latency attempts"
 gives each one's figures alone and together.
@@ -1110,7 +1110,7 @@ Join B holds keys of 1 x 10, 22 x 1, seven of 1 x 1, 17 x 1, 1 x 1, 1 x 14, 1 x 
 route-16's RTL a beat drew on two records at most, so the small window record made beside the run start in
 cycle 5 left a beat of two pairs in cycle 12, with pairs 13 cycles after their slot. With the third record
 the beats stay full to the end of the join. Timed with no allowance for the unit's own hold-off, the join still
-leaves 12 pairs 13 cycles after their slot on route-19's RTL, the first of them in the run of 22 tuples, whose
+leaves 12 pairs 13 cycles after their slot on route-20's RTL, the first of them in the run of 22 tuples, whose
 first pair waits for the run's end (section Pipeline and latency).
 
 .. list-table::
@@ -1554,17 +1554,17 @@ Core size
 
    * - item
      - value
-   * - standard cells with scan, as the floorplan counts them (route-19)
-     - 11,031 um2
+   * - standard cells with scan, as the floorplan counts them (route-20)
+     - 11,057 um2
    * - macros (8 x 375.1 + 4 x 1,404.5)
      - 8,618 um2
    * - core, 1.2 tall to 1 wide, at 53% utilization
-     - 175.4 um wide, 211.7 um tall (37,127 um2, 52.9%)
+     - 175.5 um wide, 211.7 um tall (37,150 um2, 53.0%)
    * - die, with a margin of 2.16 um
-     - 179.7 x 216.0 um (38,818 um2)
+     - 179.8 x 216.0 um (38,841 um2)
 
 The specification's die-area goal is 39,700 um2, the 53% outline of route-17's netlist (39,689 um2), and
-route-19 meets it. Sign-off also holds an area-recovery goal of 38,500 um2, which route-19's 38,818 um2
+route-20 meets it. Sign-off also holds an area-recovery goal of 38,500 um2, which route-20's 38,841 um2
 misses. Meeting it would need at most 10,886 um2 of cells at the floorplan, and the run record "Area recovery"
 gives the attempts and what limits each. The specification's goal has followed the netlist since route-14's
 35,200 um2, as the record queue and the later latency attempts added cells.
@@ -1574,7 +1574,7 @@ Macro rows
 
 The data flow runs west to east, with the map lookup at the bottom and the tails at the top. The
 floorplan script places the rows from the core's edges, so the coordinates follow the die. Those below are
-route-19's, read from its final DEF.
+route-20's, read from its final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -1585,15 +1585,15 @@ route-19's, read from its final DEF.
      - y (um)
      - arrangement
    * - map banks 0 to 7, south edge
-     - 44.2 to 149.3
+     - 44.3 to 149.4
      - 2.2 to 44.2
      - four facing pairs, 25.85 um each
    * - compare band
-     - 0 to 179.7
+     - 0 to 179.8
      - 44.2 to 129.8
      - windows, merge core, prefix compare
    * - tail stores, north edge
-     - 88.2 to 171.6
+     - 88.3 to 171.7
      - 129.8 to 213.8
      - two facing pairs, 41.43 um each
 
@@ -1726,7 +1726,7 @@ places, and the netlist's own count is given below it.
 
 If the first synthesis counts more than 12,800 scan flops, the chains grow past 800 and shift time grows with
 them. No scan port is added. The cross-key packing and the record queue took route-17's netlist to 18,022
-scan flops in chains of up to 1,127, against a limit of 1,140. Route-18's and route-19's netlists have 17,203,
+scan flops in chains of up to 1,127, against a limit of 1,140. Route-18's to route-20's netlists have 17,203,
 because the queue entries no longer store derived fields. Its 15 chains of 1,076 flops and one of 1,063 stay under the
 limit of 1,090, and a pattern shifts in 10.8 us at 100 MHz.
 

@@ -152,6 +152,20 @@ and hold at FF. In brackets, the drop at 1.25 times the virus power, which is 1.
      - 48.7 ps
      - 7.9 ps
      - 36.12 mW (24.17, 2.57, 9.38)
+   * - route-19: exception queue room and TAP falling-edge registers, feed points written for its die
+     - 4.37 mV, 0.69% (0.87%)
+     - 3.96 mV, 0.63% (0.78%)
+     - both: strip between tail store 3 and the east edge, 1.3 and 1.1 um from the macro
+     - 39.7 ps
+     - 7.8 ps
+     - 35.53 mW (24.16, 2.42, 8.95)
+   * - route-20: exception queue configuration path and runs without pairs, feed points written for its die
+     - 3.97 mV, 0.63% (0.79%)
+     - 4.54 mV, 0.72% (0.90%)
+     - both: clock root buffer on the south edge, 1.9 um from map bank 7
+     - 59.3 ps
+     - 5.8 ps
+     - 35.80 mW (24.15, 2.45, 9.20)
 
 Status. Route-14 carries all three fixes: the M7 straps over the map banks, the SRAM clock buffers outside
 the macro halos, and the empty row pieces at the channel mouths. Route-11 had failed on slew, which the ECO
@@ -236,3 +250,5 @@ What was run and what was not
 - Route-18: ``signoff run signoff/merge_join.toml --only power,ir`` on its final database with the feed points
   of its own die, and ``--only slack,electrical``. Its whole sign-off (a clean clone of commit 5b0cd64) read
   the same power and IR: 36.12 mW, VDD 0.70% and VSS 0.64%.
+- Route-19 and route-20: their whole sign-offs (clean clones of commits 60e838e and f77f543), with
+  ``checks/ir_report.py`` on each run's folder.

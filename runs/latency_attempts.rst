@@ -958,3 +958,56 @@ until the run's end is seen. A run of 16 tuples, the smallest run buffer that th
 gives 13 cycles, so no depth in the accepted range meets the bound, and we keep 24. The late joins are listed
 in ``tests/latency_misses.txt``, which ``make latency-seeds`` now holds the runs to, and in
 ``signoff/pending``.
+
+Attempt 8: runs without pairs, and a search for the longest exit
+----------------------------------------------------------------
+
+Three joins added to the latency run (keys of several left and right tuples and left-only runs ahead of a long
+run) left pairs 24, 30 and 22 cycles after their slot at seed 1 on release 1.4's RTL. A per-cycle trace of the
+first join (a scratch bench that prints the merge mode, ring occupancy and record queue count) showed the
+cause that the specification gave: when a left-only run ended while the match register was full, the run went
+to RUN and freed its entries by a record of its own, which waited behind the 17 x 5 key's records. The ring
+filled with such runs, and the 21 x 1 run behind them could not be collected until those records had left.
+
+The change lets a run without a right tuple wait in COLLECT for the match register, as a run with one right
+tuple already did, and give its entries back there without a record. It is one term in the collection's done
+condition (commit 063c116). The three joins then give 12, 18 and 22 cycles, in the latency run and as first
+joins after a reset. The message of commit 063c116 quotes 13 and 15 for the last two, which are the first late
+pairs' figures that ``make latency-seeds`` read at the time (design review row Z7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, route-20 RTL
+     - result
+   * - bench list (``make sim``)
+     - every run passes but the listed latency run
+   * - ``make sweep``
+     - 69,255 joins, 0 late, longest 12
+   * - ``make latency-seeds``
+     - no join below its rate; the two joins at 22 and 18 at every seed, the other rows unchanged
+   * - mutant proofs and induction proofs
+     - pass (the negatives fail as intended)
+
+The 15-key join still leaves pairs 22 cycles late, and traces of it and of joins found by a scratch search
+showed two further causes that the change does not touch. A run still holds its entries while the records of
+keys of several right tuples ahead of it wait, and the merge stage works through the tuples queued ahead of a
+run (keys without left tuples, RUN records one a cycle) before it collects the run. Where keys of many pairs
+alternate with left-only runs and long runs, each late run starts from the delay of the pairs ahead, and a
+trace of a 100-key join found by the scratch search shows the first pair of successive keys leaving 8, 13, 16,
+18, 21, 25, 27, 28, 31 and finally 43 cycles after its slot, at 3.815 pairs a cycle against the slot
+schedule's four. Repeating a 33-key block of that join 1 to 16 times gave 25 cycles at every length in a
+scratch run, so the delay does not grow without end in that shape.
+
+``make latency-search`` is the committed form of that search. It runs joins of up to 120 mapped keys at full
+rate, each after a reset and a map load, and keeps changing the joins with the longest exit. Over 400
+generations (96,000 joins, about 25 minutes with four workers beside the sign-off) the longest exit rose from
+35 (a start join) to 39 by generation 148 and to 43 by generation 299, and stayed there. The listing and its
+replay are in ``tests/latency_search.txt``.
+
+No upper limit is derived. A count from the stores alone (every pair ahead of a due pair is held in the right
+queue and its path, the ring or the pair path) reaches several hundred cycles, because one right tuple can
+carry 24 pairs, and an argument that the unit makes progress in every cycle would be needed on top of it, which
+nothing checks. The longest exit over all legal joins therefore stays open, with the own row
+``latency_bound``. Meeting 12 cycles needs pairs that leave before a run's end is seen, and a ring or pair path
+that does not hold a run behind the records of earlier keys.

@@ -240,3 +240,15 @@ Cells count every instance but the macros and fill, taps and port buffers includ
      - 56.6%
      - 78,877
      - ``route_19.rst``
+   * - route-20
+     - commit f77f543, exception queue configuration path and runs without pairs (same commit in the whole
+       sign-off)
+     - GDS, whole sign-off and release run
+     - +59.3 (sign-off), +41.7 (flow)
+     - 0
+     - +5.8 (sign-off), +9.9 (flow)
+     - 0
+     - 0
+     - 56.8%
+     - 81,185
+     - ``route_20.rst``
