@@ -465,7 +465,8 @@ by reading the latency measure and the TAP against the requirements and IEEE 114
      - The measure has no such excuse (interface specification, Throughput and latency; specification,
        Pipeline and latency). The unit misses the bound: a run's pairs wait for the run's end, up to 15 cycles
        after the slot at ``RUN_DEPTH``, and joins where one stream backs up leave pairs up to 14 cycles after
-       it. Listed with their figures in ``signoff/pending`` and ``tests/latency_misses.txt``.
+       it. Listed with their figures in ``signoff/pending`` and ``tests/latency_misses.txt``. Row Z6 gives the
+       longer exits found since.
      - ``+test=latency``, ``+test=drains``, ``make latency-seeds``, ``make latency-lengths``
    * - _`Z2`
      - ``make latency-seeds`` passed any number of late seeds, any lateness and any join below its rate while

@@ -376,9 +376,10 @@ no stall. A right beat whose distinct codes share a map bank is no stall either:
 cycles of the right tuples, as the specification gives in section Pipeline and latency. A tuple enters in the
 cycle in which its beat is accepted, and a pair leaves in the cycle in which its output beat is accepted.
 
-The unit misses the bound. Joins made only of one-to-one keys, of keys of one left and many right tuples, or
-of runs of up to 12 left tuples with one right tuple meet it, and so do the joins of the sweep, which put keys
-without left tuples beside keys of several left and right tuples (specification, section Pipeline and latency).
+The unit misses the bound. In the latency run, joins of one-to-one keys alone, of keys of one left and many
+right tuples alone, and of runs of up to 12 left tuples with one right tuple alone meet it, and so do the joins
+of the sweep, which put keys without left tuples beside keys of several left and right tuples (specification,
+section Pipeline and latency). Other mixes of these keys were not searched for late pairs.
 A longer run misses it, because its first pair waits for the run's end. In joins that mix keys of several left
 and right tuples with left-only runs and long runs, a run also waits for the pairs and the queued tuples ahead
 of it, and that delay can grow from key to key. The table gives the longest exits measured. The longest exit
