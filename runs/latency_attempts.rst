@@ -1005,6 +1005,11 @@ generations (96,000 joins, about 25 minutes with four workers beside the sign-of
 35 (a start join) to 39 by generation 148 and to 43 by generation 299, and stayed there. The listing and its
 replay are in ``tests/latency_search.txt``.
 
+A scratch copy of the RTL with a ring of 60 entries in place of 44 took the listed joins of 35 and 43 cycles
+to 15, and left the 15-key join at 22 and the 21-key join at 18. A search of 36,000 joins on that copy, from the
+listed joins, found 39 cycles within 150 generations, so a larger ring moves the joins that fill the ring but
+not the longest exit. The copy was not synthesized and is not part of any layout.
+
 No upper limit is derived. A count from the stores alone (every pair ahead of a due pair is held in the right
 queue and its path, the ring or the pair path) reaches several hundred cycles, because one right tuple can
 carry 24 pairs, and an argument that the unit makes progress in every cycle would be needed on top of it, which
