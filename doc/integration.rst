@@ -601,13 +601,13 @@ What was not checked
   made.
 - The die of route-20 is 179.8 x 216.0 um (38,841 um2). It meets the specification's goal of 39,700 um2
   but misses sign-off's area-recovery goal of 38,500 um2, which stays listed as open in ``signoff/pending``.
-- The 12-cycle pair latency is missed (interface specification, section Throughput and latency). A run of
-  ``L`` left tuples and one right tuple whose first tuple is in lane ``j`` leaves its first pair
-  ``9 + floor((L + j) / 4)`` cycles after its slot, up to 15 cycles for a run of 24. In joins that mix keys of
-  several left and right tuples with left-only runs and long runs, the delay adds up from key to key: the
-  latency run gives up to 22 cycles and a search of 96,000 such joins found one at 43 (``make
-  latency-search``). The longest exit over all legal joins is not known and no upper limit has been derived,
-  so a host cannot yet be given a latency allowance that holds for every join, and must not rely on one. These
-  stand open in ``signoff/pending``, with sign-off's mutant and coverage checks, which cannot run while the
-  latency run fails.
+- The 12-cycle pair latency is missed (interface specification, section Throughput and latency). Behind keys that
+  wait for the right stream, a run of ``L`` left tuples and one right tuple whose first tuple is in lane ``j``
+  leaves its first pair ``9 + floor((L + j) / 4)`` cycles after its slot, up to 15 cycles for a run of 24 (the
+  latency run's probe joins). In joins that mix keys of several left and right tuples with left-only runs and long
+  runs, the delay adds up from key to key: the latency run gives up to 22 cycles and a search of 96,000 such joins
+  found one at 43 (``make latency-search``). The longest exit over all legal joins is not known and no upper limit
+  has been derived, so a host cannot yet be given a latency allowance that holds for every join, and must not rely
+  on one. These stand open in ``signoff/pending``, with sign-off's mutant and coverage checks, which cannot run
+  while the latency run fails.
 - Nothing has been made in silicon.

@@ -376,23 +376,26 @@ no stall. A right beat whose distinct codes share a map bank is no stall either:
 cycles of the right tuples, as the specification gives in section Pipeline and latency. A tuple enters in the
 cycle in which its beat is accepted, and a pair leaves in the cycle in which its output beat is accepted.
 
-The unit misses the bound. In the latency run, joins of one-to-one keys alone, of keys of one left and many
-right tuples alone, and of runs of up to 12 left tuples with one right tuple alone meet it, and so do the joins
-of the sweep, which put keys without left tuples beside keys of several left and right tuples (specification,
-section Pipeline and latency). Other mixes of these keys were not searched for late pairs.
-A longer run misses it, because its first pair waits for the run's end. In joins that mix keys of several left
-and right tuples with left-only runs and long runs, a run also waits for the pairs and the queued tuples ahead
-of it, and that delay can grow from key to key. The table gives the longest exits measured. The longest exit
-over all legal joins is not known, and no upper limit for it has been derived, so the last row is a lower
-limit. Keys of one left and many right tuples, of many left tuples (up to ``RUN_DEPTH``) and one right tuple,
-and mixes of these with one-to-one keys, leave at four pairs a cycle (at least 3.9), packed across keys.
+The unit misses the bound. In the latency run, joins of one-to-one keys alone, of keys of one left and many right
+tuples alone, and of back-to-back runs of 5 or of ``RUN_DEPTH`` left tuples with one right tuple meet it, and so
+do the joins of the sweep, which put keys without left tuples beside keys of several left and right tuples
+(specification, section Pipeline and latency). Other mixes of these keys were not searched for late pairs. A run's
+first pair waits for the end of the run's collection, which starts only once the keys ahead have been worked
+through, so a run of ``L`` tuples from lane ``j`` with ``L + j`` of 16 or more misses it behind keys that wait for
+the right stream, as in the latency run's RUN_DEPTH probe joins. In joins that mix keys of several left and right
+tuples with left-only runs and long runs, a run also waits for the pairs and the queued tuples ahead of it, and
+that delay can grow from key to key. The table gives the longest exits measured. The longest exit over all legal
+joins is not known, and no upper limit for it has been derived, so the last row is a lower limit. Keys of one left
+and many right tuples, of many left tuples (up to ``RUN_DEPTH``) and one right tuple, and mixes of these with
+one-to-one keys, leave at four pairs a cycle (at least 3.9), packed across keys.
 
 .. list-table::
    :header-rows: 1
 
    * - keys
      - longest exit after the slot
-   * - a run of ``L`` left tuples and one right tuple, its first tuple in lane ``j`` of its beat
+   * - a run of ``L`` left tuples and one right tuple, its first tuple in lane ``j`` of its beat, behind
+       one-to-one keys and a key of two left tuples (the RUN_DEPTH probe joins)
      - ``9 + floor((L + j) / 4)`` cycles, 13 to 15 for ``L + j`` of 16 or more (15 at ``RUN_DEPTH``)
    * - mixes of 1 x 1, 1 x n and n x 1 keys, n from 5 to 24
      - 14 cycles

@@ -99,9 +99,9 @@ right tuples can wait for ring room, and its first pair, which waits for the run
 pairs ahead as well. Collection also waits while the merge stage works through tuples queued ahead of the run.
 Both delays cost latency, not only rate (section Pipeline and latency gives the figures).
 
-``RUN_DEPTH`` is 24, the planned depth. A run's first pair waits for the run's end, so longer runs leave it
-later: timed from the slot, a run of 16 tuples leaves it 13 cycles after and a run of 24 leaves it 15 cycles
-after (section Pipeline and latency). No depth that the requirements accept (16 to 28) meets the bound for its
+``RUN_DEPTH`` is 24, the planned depth. A run's first pair waits for the end of its collection, so longer runs
+leave it later: in the latency run's RUN_DEPTH probe joins, timed from the slot, a run of 16 tuples leaves it
+13 cycles after and a run of 24 leaves it 15 cycles after (section Pipeline and latency). No depth that the requirements accept (16 to 28) meets the bound for its
 longest runs, so the latency does not choose among them. We keep 24, because the ring rule (the depth plus 20)
 then gives a whole number of four-lane groups, 44. With the record queue the netlist is above the
 requirements' estimate of 47,000 cells at any depth, so the count does not argue for the top of the range.
@@ -1309,12 +1309,16 @@ A window pair therefore leaves at most 8 cycles after the later of its two tuple
 budget counts whole cycles only, and the bound spans the whole west-to-east flight, so no stage may be added
 to carry a wire. A path that misses is fixed in the RTL during the trial netlist.
 
-A run's pairs wait for the run to end, since a run longer than ``RUN_DEPTH`` gives no pair at all. The
-first pair of a run of ``L`` left tuples and one right tuple is due when the run's first left tuple enters,
-but the run is seen to end only when the next key reaches the lookahead. Its record is made three cycles after
-the run's last tuple enters, and its first four pairs leave three cycles later. With the run's first tuple in
-lane ``j`` of its beat, the first pair leaves ``9 + floor((L + j) / 4)`` cycles after its slot, which meets the
-bound of 12 cycles for ``L + j`` up to 15 and misses it by 1 to 3 cycles above that:
+A run's pairs wait for the end of its collection, since a run longer than ``RUN_DEPTH`` gives no pair at all.
+The first pair of a run of ``L`` left tuples and one right tuple is due when the run's first left tuple enters.
+Collection ends in the cycle in which the next key reaches the lookahead, the run's record is made in that
+cycle, and its first four pairs leave three cycles later. Collection moves four tuples a cycle, no faster than
+the left stream brings them, and it starts only once the merge stage has worked through the keys ahead of the
+run. A run whose collection starts late therefore ends it late, whatever the depth of the left queue. Keys
+near the start of a join wait for the right stream, whose map path is two stages longer and which opens a
+cycle after the left, and the latency run's RUN_DEPTH probe joins put the run behind such keys. There, with
+the run's first tuple in lane ``j`` of its beat, the first pair leaves ``9 + floor((L + j) / 4)`` cycles after
+its slot, which meets the bound of 12 cycles for ``L + j`` up to 15 and misses it by 1 to 3 cycles above that:
 
 .. list-table::
    :header-rows: 1
@@ -1357,10 +1361,13 @@ bound of 12 cycles for ``L + j`` up to 15 and misses it by 1 to 3 cycles above t
 
 The figures come from ``make latency-lengths``, which runs the latency run with the bench's run depth set to
 each length from 8 to 24 and reads its eight RUN_DEPTH probe joins (the run from each first lane, alone and
-behind a 1 x ``L`` key, which gives the lane-0 figure). Even the smallest run buffer that the requirements
-accept, 16 entries, leaves a run of 16 tuples 13 cycles after its slot, so no depth in that range meets the
-bound. Meeting it would take pairs that leave before the run's end is seen, which the rule for runs longer
-than ``RUN_DEPTH`` forbids for any run that could still grow past it, or a run path with two stages fewer.
+behind a 1 x ``L`` key, which gives the lane-0 figure). In those joins even the smallest run buffer that the
+requirements accept, 16 entries, leaves a run of 16 tuples 13 cycles after its slot, so no depth in that range
+meets the bound there. Back-to-back runs of ``RUN_DEPTH`` left tuples and one right tuple, as in the latency
+run's 24 x 1 join, meet it (11 cycles), since each collection starts as the one before ends, and a run behind a backlog
+leaves later (section Merge, runs and the run buffer). Meeting the bound would take
+pairs that leave before the collection ends, which the rule for runs longer than ``RUN_DEPTH`` forbids for any
+run that could still grow past it, or a collection that catches up with the left stream.
 ``RUN_DEPTH`` stays at the planned 24.
 
 The bound holds when nothing stalls, which means all of the following for the join:

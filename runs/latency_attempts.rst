@@ -1016,3 +1016,55 @@ carry 24 pairs, and an argument that the unit makes progress in every cycle woul
 nothing checks. The longest exit over all legal joins therefore stays open, with the own row
 ``latency_bound``. Meeting 12 cycles needs pairs that leave before a run's end is seen, and a ring or pair path
 that does not hold a run behind the records of earlier keys.
+
+Probe joins traced, and a deeper left queue
+-------------------------------------------
+
+The RUN_DEPTH probe joins were traced cycle by cycle in a scratch copy of the bench on the route-20 RTL, to
+find where the 15 cycles of a run of 24 go. The run's first beat enters in cycle 0 of the trace and its pair
+is due then. The keys ahead of the run wait for the right stream, which opens a cycle after the left and whose
+map path is two stages longer, so the merge stage starts the run's collection in cycle 5. The left input fills
+meanwhile and the unit holds the left stream off for three cycles. Collection then moves four tuples a cycle,
+ends in cycle 12 when the next key reaches the lookahead, and the first four pairs leave in cycle 15.
+
+The hold-off is not the cause. A scratch copy with a left queue of six beats in place of four took the hold-off
+away and left every figure unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - join (scratch runs, seed 1, each after a reset)
+     - left queue of four beats
+     - left queue of six beats
+   * - 24 x 1 alone
+     - 11
+     - 11
+   * - 1 x 0, 24 x 1
+     - 14
+     - 14
+   * - probe: one-to-one keys, left-only keys, 2 x 1, then 24 x 1
+     - 15
+     - 15
+   * - the 11-key join of the latency run
+     - 12
+     - 12
+   * - the 15-key join of the latency run
+     - 22
+     - 22
+
+In the second row the left stream is no longer held off, but the collection still starts six cycles after the
+run's first beat, because the left-only key ahead of it needs the right view, and it never catches up at four
+tuples a cycle. A run's first pair therefore leaves late whenever its collection starts late, and the keys
+ahead decide that. The copy was not synthesized.
+
+The 43-cycle join of ``tests/latency_search.txt`` repeated 1, 2, 3, 4 and 6 times within one join (scratch
+runs) gave 43, 41, 41, 41 and 41 cycles, so that shape does not grow without end either.
+
+Why no limit is derived. Timed from the slot, a pair leaves late only through cycles in which the unit's output
+carries fewer than four pairs while the slot schedule carries four, and those cycles come from the merge
+stage's own work on each key (a collection that starts late, one RUN record a cycle, right tuples without a
+partner, waits for ring room), which the slot schedule does not allow for. A limit then needs both a count of
+the pairs that the unit can hold (over a thousand, since every right tuple in the right queue and the map path
+can carry 24 pairs) and a proof that the merge stage and the pair path work through what they hold at a least
+rate. That proof was not made: the formal runs of this project close on parts of the merge core, not on the
+unit.
