@@ -234,21 +234,22 @@ LATENCY_SEARCH_START := tests/latency_search_start.txt
 LATENCY_SEARCH_LISTING := tests/latency_search.txt
 LATENCY_SEARCH_GENERATIONS := 400
 LATENCY_SEARCH_WORKERS := 4
-LATENCY_SEARCH_KEYS := 120
+LATENCY_SEARCH_KEYS := 200
+LATENCY_SEARCH_SEED := 3
 latency_search_command = $(PYTHON) checks/latency_search.py $(1) --bench tb/merge_join_tb.sv \
 	--files $(2)/files.f --out $(2) --sim '$(call sim_run,{files},$(BENCH_TOP),{args} +period_ns=$(SIM_PERIOD_NS))'
 
 $(LATENCY_SEARCH_DIR)/inputs.sha: FORCE
 	@test -n "$(BENCH_TOP)" || { echo "design.json gives no bench"; exit 1; }
 	$(call content_stamp,$(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS) checks/latency_search.py $(LATENCY_SEARCH_START),\
-		$(LATENCY_SEARCH_GENERATIONS) $(LATENCY_SEARCH_WORKERS) $(LATENCY_SEARCH_KEYS) $(TOOL_VERSIONS))
+		$(LATENCY_SEARCH_GENERATIONS) $(LATENCY_SEARCH_WORKERS) $(LATENCY_SEARCH_KEYS) $(LATENCY_SEARCH_SEED) $(TOOL_VERSIONS))
 
 $(LATENCY_SEARCH_DIR)/listing.txt: $(LATENCY_SEARCH_DIR)/inputs.sha
 	@rm -f $@
 	printf '%s\n' $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) > $(LATENCY_SEARCH_DIR)/files.f
 	$(call latency_search_command,search,$(LATENCY_SEARCH_DIR)) --start $(LATENCY_SEARCH_START) \
 		--generations $(LATENCY_SEARCH_GENERATIONS) --workers $(LATENCY_SEARCH_WORKERS) --max-keys $(LATENCY_SEARCH_KEYS) \
-		> $(LATENCY_SEARCH_DIR)/search.log 2>&1 || { tail -5 $(LATENCY_SEARCH_DIR)/search.log; rm -f $@; exit 1; }
+		--seed $(LATENCY_SEARCH_SEED) > $(LATENCY_SEARCH_DIR)/search.log 2>&1 || { tail -5 $(LATENCY_SEARCH_DIR)/search.log; rm -f $@; exit 1; }
 	@tail -1 $(LATENCY_SEARCH_DIR)/search.log
 
 LATENCY_REPLAY_DIR := build/sim/latency_replay

@@ -511,7 +511,7 @@ by reading the latency measure and the TAP against the requirements and IEEE 114
      - A run without a right tuple waits in COLLECT for the match register and gives its entries back there,
        so it never holds the ring behind records (the three joins: 24, 30 and 22 cycles before, 12, 18 and
        22 after). Runs still wait for ring room behind keys of several right tuples and for tuples queued
-       ahead of them, and the delay adds up over a join: a search found 43 cycles. The longest exit over all
+       ahead of them, and the delay adds up over a join: a search found 47 cycles. The longest exit over all
        legal joins is not known and no upper limit is derived. Listed as open.
      - ``+test=latency`` (three joins), ``make latency-seeds``, ``make latency-search``, ``make latency-replay``
    * - _`Z7`

@@ -606,8 +606,8 @@ What was not checked
   leaves its first pair ``9 + floor((L + j) / 4)`` cycles after its slot, up to 15 cycles for a run of 24 (the
   latency run's probe joins). In joins that mix keys of several left and right tuples with left-only runs and long
   runs, the delay adds up from key to key: the latency run gives up to 22 cycles and a search of 96,000 such joins
-  found one at 43 (``make latency-search``). The longest exit over all legal joins is not known and no upper limit
-  has been derived, so a host cannot yet be given a latency allowance that holds for every join, and must not rely
-  on one. These stand open in ``signoff/pending``, with sign-off's mutant and coverage checks, which cannot run
-  while the latency run fails.
+  found one at 47 (``make latency-search``), a figure that has risen with every search so far. The longest exit
+  over all legal joins is not known and no upper limit has been derived, so a host cannot yet be given a latency
+  allowance that holds for every join, and must not rely on one. These stand open in ``signoff/pending``, with
+  sign-off's mutant and coverage checks, which cannot run while the latency run fails.
 - Nothing has been made in silicon.

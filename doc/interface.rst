@@ -404,7 +404,7 @@ one-to-one keys, leave at four pairs a cycle (at least 3.9), packed across keys.
    * - the last beats of a join whose streams the unit held off for most of the join
      - 13 cycles
    * - keys of several left and right tuples and left-only runs ahead of a long run
-     - 22 cycles in the three such joins of the latency run, 43 cycles in the longest join found by a search
+     - 22 cycles in the three such joins of the latency run, 47 cycles in the longest join found by a search
        of 96,000 joins
 
 A right beat takes one extra cycle for each distinct code past the first in its most shared map bank, and

@@ -1432,13 +1432,15 @@ and on any join below its rate. No join is below its rate at seeds 1 to 200, and
 (``make sweep``) has no late pair. The committed latency run keeps seed 1.
 
 Keys of many pairs keep the output busy, and while their records wait in the pair path their runs hold ring
-entries. A long run behind them waits for ring room or for the merge stage to work through the tuples queued
-ahead of it, and its first pair, which already waits for the run's end, leaves only after its collection,
-its record and the pairs ahead. Where such keys alternate with left-only runs and further long runs, each run
-that waits this way starts from the delay of the pairs ahead of it, so the delay grows from key to key while
-the pairs due exceed four a cycle. ``make latency-search`` looks for such joins: it runs joins of up to 120
-mapped keys at full rate, each as the first join after a reset and a map load, and changes the joins with the
-longest exit for 400 generations (96,000 joins). ``tests/latency_search.txt`` keeps its start joins and the
+entries. A long run behind them waits for ring room or for the merge stage to work through the tuples queued ahead
+of it, and its first pair, which already waits for the run's end, leaves only after its collection, its record and
+the pairs ahead. Where such keys alternate with left-only runs and further long runs, each run that waits this way
+starts from the delay of the pairs ahead of it, so the delay grows from key to key while the pairs due exceed four
+a cycle. ``make latency-search`` looks for such joins: it runs joins of up to 200 mapped keys at full rate, each
+as the first join after a reset and a map load, and changes the joins with the longest exit for 400 generations
+(96,000 joins). It starts from the latency run's joins of this kind and from the longest joins of its own earlier
+run, and its longest exit has risen with the effort spent: 35 cycles in the start joins, 39 and 43 after 148 and
+299 generations of its first run, and 47 in its second. ``tests/latency_search.txt`` keeps its start joins and the
 longest joins found, and ``make latency-replay`` holds each of them to its figure.
 
 .. list-table::
@@ -1452,8 +1454,10 @@ longest joins found, and ``make latency-replay`` holds each of them to its figur
    * - 44 keys, mostly of 16 to 22 left and 1 to 6 right tuples, between left-only runs of 7 to 13 tuples
      - 35
    * - 71 keys, mostly of 16 to 22 left and 1 to 11 right tuples, between left-only runs and small keys
-       (the longest found)
      - 43
+   * - 80 keys, mostly of 14 to 22 left and 1 to 12 right tuples, between left-only runs and small keys
+       (the longest found)
+     - 47
 
 The longest exit over all legal joins is not known. The search gives only lower limits, and no upper limit has
 been derived from the ring, the record queue and the packer.

@@ -1060,6 +1060,15 @@ ahead decide that. The copy was not synthesized.
 The 43-cycle join of ``tests/latency_search.txt`` repeated 1, 2, 3, 4 and 6 times within one join (scratch
 runs) gave 43, 41, 41, 41 and 41 cycles, so that shape does not grow without end either.
 
+Two further searches of 400 generations each were run in scratch folders on the same RTL. From the start joins
+with seed 2 and up to 120 keys, the longest exit reached 46 cycles (59 keys). From the nine joins of the
+listing (the start joins and the four 43-cycle joins) with seed 3 and up to 200 keys, it reached 44 cycles by
+generation 122 and 47 (80 keys) by generation 124, and stayed there. ``make latency-search`` now runs the second
+of these (its start list holds those nine joins, ``LATENCY_SEARCH_SEED`` is 3 and ``LATENCY_SEARCH_KEYS`` 200),
+and ``tests/latency_search.txt`` is its listing. Joined end to end in one join (scratch runs), the 47- and
+46-cycle joins gave 47 cycles one way round and 44 the other, and the 47-cycle join three times over 47. So far
+the longest exit found has risen with the search's effort and not with the length of a join.
+
 Why no limit is derived. Timed from the slot, a pair leaves late only through cycles in which the unit's output
 carries fewer than four pairs while the slot schedule carries four, and those cycles come from the merge
 stage's own work on each key (a collection that starts late, one RUN record a cycle, right tuples without a
