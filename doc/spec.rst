@@ -100,13 +100,13 @@ pairs ahead as well. Collection also waits while the merge stage works through t
 Both delays cost latency, not only rate (section Pipeline and latency gives the figures).
 
 ``RUN_DEPTH`` is 24, the planned depth. A run's first pair waits for the end of its collection, so longer runs
-leave it later: in the latency run's RUN_DEPTH probe joins, timed from the slot, a run of 16 tuples leaves it
-13 cycles after and a run of 24 leaves it 15 cycles after (section Pipeline and latency). No depth that the requirements accept (16 to 28) meets the bound for its
-longest runs, so the latency does not choose among them. We keep 24, because the ring rule (the depth plus 20)
-then gives a whole number of four-lane groups, 44. With the record queue the netlist is above the
-requirements' estimate of 47,000 cells at any depth, so the count does not argue for the top of the range.
-The planned size is corrected accordingly. The block is about 60,000 cells at synthesis and 74,000 after
-layout (route-20 has 60,290 and 74,400, not counting its 6,785 taps).
+leave it later: in the latency run's RUN_DEPTH probe joins, timed from the slot, a run of 16 tuples leaves it 13
+cycles after and a run of 24 leaves it 15 cycles after (section Pipeline and latency). No depth that the
+requirements accept (16 to 28) meets the bound for its longest runs, so the latency does not choose among them. We
+keep 24, because the ring rule (the depth plus 20) then gives a whole number of four-lane groups, 44. With the
+record queue the netlist is above the requirements' estimate of 47,000 cells at any depth, so the count does not
+argue for the top of the range. The planned size is corrected accordingly. The block is about 60,000 cells at
+synthesis and 74,000 after layout (route-20 has 60,290 and 74,400, not counting its 6,785 taps).
 
 Four rules keep wide and mixed keys at four pairs a cycle. The run record "Wide-key latency attempts"
 gives each one's figures alone and together.
@@ -1359,16 +1359,15 @@ its slot, which meets the bound of 12 cycles for ``L + j`` up to 15 and misses i
      - 15
      - 15
 
-The figures come from ``make latency-lengths``, which runs the latency run with the bench's run depth set to
-each length from 8 to 24 and reads its eight RUN_DEPTH probe joins (the run from each first lane, alone and
-behind a 1 x ``L`` key, which gives the lane-0 figure). In those joins even the smallest run buffer that the
-requirements accept, 16 entries, leaves a run of 16 tuples 13 cycles after its slot, so no depth in that range
-meets the bound there. Back-to-back runs of ``RUN_DEPTH`` left tuples and one right tuple, as in the latency
-run's 24 x 1 join, meet it (11 cycles), since each collection starts as the one before ends, and a run behind a backlog
-leaves later (section Merge, runs and the run buffer). Meeting the bound would take
-pairs that leave before the collection ends, which the rule for runs longer than ``RUN_DEPTH`` forbids for any
-run that could still grow past it, or a collection that catches up with the left stream.
-``RUN_DEPTH`` stays at the planned 24.
+The figures come from ``make latency-lengths``, which runs the latency run with the bench's run depth set to each
+length from 8 to 24 and reads its eight RUN_DEPTH probe joins (the run from each first lane, alone and behind a
+1 x ``L`` key, which gives the lane-0 figure). In those joins even the smallest run buffer that the requirements
+accept, 16 entries, leaves a run of 16 tuples 13 cycles after its slot, so no depth in that range meets the bound
+there. Back-to-back runs of ``RUN_DEPTH`` left tuples and one right tuple, as in the latency run's 24 x 1 join,
+meet it (11 cycles), since each collection starts as the one before ends, and a run behind a backlog leaves later
+(section Merge, runs and the run buffer). Meeting the bound would take pairs that leave before the collection
+ends, which the rule for runs longer than ``RUN_DEPTH`` forbids for any run that could still grow past it, or a
+collection that catches up with the left stream. ``RUN_DEPTH`` stays at the planned 24.
 
 The bound holds when nothing stalls, which means all of the following for the join:
 
