@@ -1075,5 +1075,5 @@ stage's own work on each key (a collection that starts late, one RUN record a cy
 partner, waits for ring room), which the slot schedule does not allow for. A limit then needs both a count of
 the pairs that the unit can hold (over a thousand, since every right tuple in the right queue and the map path
 can carry 24 pairs) and a proof that the merge stage and the pair path work through what they hold at a least
-rate. That proof was not made: the formal runs of this project close on parts of the merge core, not on the
-unit.
+rate. That proof was not made: the project's k-induction proofs close on the merge core with its exception
+queue under free inputs, not on the whole unit.
